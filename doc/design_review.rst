@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it. Each row gives the failing case, its severity, what was done
+and the bench run or flow run that covers it. Rows 14 to 16 came from a second reading of
+the plan. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Bitmap 0x0100: if the root rewrote the bitmap for each branch, the east
+       second-level node would read bits [7:0] = 0 of a shared head word and lose the
+       cell for group 8.
+     - serious
+     - The bitmap is never rewritten. Each node reads its own fixed slice, and both
+       branch queues take the same word.
+     - Bench ``test=random``: every single-destination bitmap and random multicast,
+       every egress checked against the model.
+   * - 2
+     - A core reset of the tree alone leaves the crossbar holding the leaf's old flit
+       credits and the arbiter with old cell credits plus a new grant of 32, and a cell
+       cut mid-way misframes every later cell.
+     - serious
+     - rst_n resets both ends of every link. Each side starts its grant 8 cycles after
+       its own reset ends and restarts framing at reset. The integration notes state the
+       rule.
+     - Bench ``test=reset_core``: core reset in mid-traffic with the partner models
+       reset together, then traffic and an eg_credit pulse in the first cycle after.
+   * - 3
+     - A read is acknowledged, then a core reset clears the acknowledge and the read
+       data, and csr_ack rises during the reset with csr_rdata = 0. After a register
+       reset a stale acknowledge completes the next access at once.
+     - serious
+     - The core's acknowledge and read-data flip-flops are reset only while the
+       synchronized request is low. After its own reset the register side waits for the
+       synchronized acknowledge to be low for two cycles.
+     - Bench ``test=reset_core_csr`` and ``test=reset_reg``, each with an access in the
+       first cycle after the reset.
+   * - 4
+     - A bit of flit 2 flips in an SRAM. A leaf that computed a fresh CRC would hide
+       the damage from the crossbar.
+     - serious
+     - The leaf updates the CRC incrementally from the changed field bits only, and
+       checks every arriving cell with its own CRC engine, counting mismatches per
+       egress.
+     - Bench ``test=errors``: a cell corrupted at the ingress leaves every receiving
+       group with a bad CRC and is counted in each CRC_ERRORS register.
+   * - 5
+     - Swapping about 4,900 flip-flops to SDFHx1 adds about 357 um2 and takes a
+       partition sized from trial synthesis from 56% to about 60%, plus tree and repair.
+     - serious
+     - The outline is sized from the scan-inserted netlist with an allowance for tree
+       and repair, and utilization is measured on the routed design.
+     - The floorplan check in CI on the placed partition, and the utilization check on
+       the routed partition.
+   * - 6
+     - Counting from the clk pin, a long trunk and the partition's tree would take most
+       of the egress output budget.
+     - rejected
+     - Budgets count from the mean clock arrival at a level's registers, and the top's
+       tree is balanced to the partitions' insertion delay. The trunk is kept short on
+       M7.
+     - Flat timing across the hierarchy at SS and FF, and sign-off's port budgets at the
+       top.
+   * - 7
+     - Credit returns ORed with a running initial grant lose about six credits per link
+       at each reset.
+     - minor
+     - Each receiver counts the credits it owes and sends one pulse per cycle while the
+       count is not zero.
+     - Bench ``test=reset_core``: the arbiter's credit count returns to 32 after traffic
+       drains.
+   * - 8
+     - One ingress flit beyond the granted credits overwrites the oldest unread word and
+       misframes every later cell.
+     - minor
+     - The tree counts outstanding ingress credits, drops a cell that starts without one
+       whole, keeps framing and sets a sticky flag. Core reset is the recovery.
+     - Bench ``test=errors``: a cell sent without a credit.
+   * - 9
+     - Software writes 0x7 to clear a live counter at 7, which has just become 8, and
+       then reads 8 instead of 1.
+     - minor
+     - Counters are read-only and wrap. Only sticky flags are write-one-to-clear.
+     - Bench ``test=registers``: counters read back under traffic.
+   * - 10
+     - A counter gated by its increment holds its value through a core reset, because
+       its clock never ticks.
+     - minor
+     - A gated register with a reset uses load OR reset as its gate enable.
+     - Bench ``test=reset_core_csr`` (counters non-zero before the reset, zero after)
+       and the four-state reset simulation.
+   * - 11
+     - Clearing the ingress enable between flits of a credited cell misframes every
+       later cell.
+     - minor
+     - The enable only withholds in_credit pulses. A credited cell is always received
+       whole.
+     - Bench ``test=errors``: INGRESS_EN toggled in mid-traffic and in mid-cell.
+   * - 12
+     - Four leaf queues stack to 187.2 um in a 190 um core with no room for halos, and
+       M5 is vertical, so the egress cannot cross the leaf queues on it.
+     - minor
+     - Core height at least 194 um. The egress crosses on M6, the eg pins are on M6, and
+       the M6 straps leave room over the leaf queues.
+     - The floorplan check in CI (pin sides and layers, halos) and the first global
+       route's overflow.
+   * - 13
+     - With only the A0 hold margin at the SRAM inputs, B0's extra 5 ps of hold
+       uncertainty could need about 1,100 changes in a partition against the 840 allowed.
+     - minor
+     - A0 repairs hold with 10 ps of margin and slew to 110 ps, as the plan derives.
+       Figures on SRAM paths rest on a typical-only model and are estimates.
+     - The B0 ECO run's cell counts against 3% per level.
+   * - 14
+     - The top's IR-drop run loads its mesh with only its own three SRAMs and 13,000
+       cells, about a tenth of the real current, since the partitions are macros in the
+       top database.
+     - serious
+     - Sign-off draws each hardened partition's power from the partition's own sign-off
+       run at its supply pins. The top's run must show that power in its figures.
+     - The top's sign-off run (power and ir), checked once the partitions have a whole
+       run.
+   * - 15
+     - An eg_credit pulse beyond the saturation count is seen only inside the leaf, and
+       the partition has no output to report it, so the top's sticky flag can never be
+       set.
+     - serious
+     - The partition has a registered output ``stat_credit_error[3:0]`` beside the
+       other stat pins, and the top sets EGRESS_CREDIT_OVERFLOW from it.
+     - Bench ``test=errors``: an excess credit on every egress group.
+   * - 16
+     - rst_n sampled low for one cycle in mid-traffic. The partition, reset one cycle
+       after the top, launches an up_credit pulse that the top captures after its own
+       reset, and the entry queue is granted 33 cells.
+     - serious
+     - The core reset is stretched to at least 16 cycles after the synchronizer at the
+       top, so both levels' resets overlap, and rst_n is specified at 16 cycles or more
+       for the link partners.
+     - Bench ``test=short_reset``: rst_n low for one cycle and for 16 cycles in
+       mid-traffic.

@@ -1,0 +1,327 @@
+Pupuke-MRT design plan
+======================
+
+Pupuke-MRT is the multicast replication tree of one ingress quadrant of the 64-port
+switch. It takes 64-byte cells from the quadrant's multicast arbiter on one 128-bit
+link and delivers a copy of each cell to every egress port group named in the cell's
+16-bit destination bitmap, over sixteen 128-bit links to the crossbar. It runs at
+1.06 GHz (0.943 ns) in ASAP7 and is built as one hardened partition, ``mrt_subtree``,
+placed four times, and a top level, ``mrt``. What is seen at the ports and registers is
+given in the interface document. This plan gives the structure behind it, the clocking
+and floorplan, and how the main sizes and margins were found.
+
+Data flow
+---------
+
+A cell moves down a binary tree of nodes and queues. Each queue is one
+fakeram7_64x256 macro behind the wrapper ``mrt_queue_ram``, 64 words of 256 bits, which
+is 32 cells at two flits a word. Each node holds the head word of its input queue and
+writes it into one or both of its two branch queues.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Count
+     - SRAMs
+   * - Ingress cell buffer
+     - top
+     - 1
+     - 1
+   * - Root node (16 to 8 + 8) and its two branch queues
+     - top
+     - 1
+     - 2
+   * - Second-level node (8 to 4 + 4)
+     - top
+     - 2
+     - 0
+   * - Register port, register file and counters
+     - top
+     - 1
+     - 0
+   * - Entry queue
+     - partition
+     - 1 each
+     - 1
+   * - Third-level node (4 to 2 + 2) and its two branch queues
+     - partition
+     - 1 each
+     - 2
+   * - Fourth-level node (2 to 1 + 1) and its two leaf queues
+     - partition
+     - 2 each
+     - 4
+   * - Leaf unit (stamp, CRC, egress buffer)
+     - partition
+     - 4 each
+     - 0
+
+The second-level nodes' branch queues are the partitions' entry queues, so a
+second-level node sends its words over a flit link into the partition. That gives 3
+SRAMs in the top and 7 in each partition, 31 in all.
+
+Bitmap slices
+~~~~~~~~~~~~~
+
+The bitmap in flit 0 is never rewritten. Each node reads its own slice of it and splits
+the slice into halves, as the dynamic-length bitmap tag does in Li, Venkatesan and Heys,
+"Design and implementation of a scalable switch architecture for efficient high-speed
+data multicasting", section 4.3. The low half (lower bit numbers) is branch 0.
+
+.. list-table:: Slices
+   :header-rows: 1
+
+   * - Node
+     - Slice
+     - Branch 0
+     - Branch 1
+   * - Root
+     - [15:0]
+     - [7:0], west pair
+     - [15:8], east pair
+   * - Second level, west and east
+     - [7:0] and [15:8]
+     - partitions 0 and 2
+     - partitions 1 and 3
+   * - Third level in partition p
+     - [4p+3:4p]
+     - [4p+1:4p]
+     - [4p+3:4p+2]
+   * - Fourth level k in partition p
+     - [4p+2k+1:4p+2k]
+     - leaf 2k
+     - leaf 2k+1
+
+Because both branch queues take the same word, a node on an odd branch still finds its
+own bits in place. A cell with bitmap 0x0100, for example, goes to branch 1 at the root
+and the east second-level node reads bits [15:8], which hold the 1. This was the first
+finding of the plan's review.
+
+Queue phases and cut-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single-port SRAM can write or read in one cycle, not both. Each queue therefore
+alternates a write cycle and a read cycle, which gives one word each way every two
+cycles, or one flit per cycle. Each level has one phase flip-flop that toggles every
+cycle from reset. A node reads its input queue in the same cycles in which it writes its
+branch queues, so queues of adjacent levels run in opposite phases. A word read at edge
+``n`` is on the SRAM output after it, captured in the node's head register at ``n + 1``
+and written into the branch queues at ``n + 2``, when the next read is issued as well.
+The queue's address is chosen by the phase flip-flop between its write and read pointers,
+never by the enables, to keep the SRAM address pins off the admission path.
+
+A word written in one cycle can be read in the next, so a cell cuts through every queue
+a word at a time and the tree adds no store-and-forward delay.
+
+Node admission and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On word 0 of a cell the node ORs each half of its slice. The two results are computed
+when the word is loaded into the head register and kept in two flip-flops. The node
+admits the cell only when every branch it needs holds a cell credit, takes those
+credits, and writes the word into every needed branch in the same cycle. Word 1 follows
+to the same branches without a check, because its space was taken with word 0. Only the
+head cell can stall, so a blocked branch stalls its sibling only after its own queue is
+full. The root drops a cell whose bitmap is empty, counts it, and reads it through so
+that its ingress credit returns.
+
+The admission decision is the one-cycle loop that sets the clock. Its inputs are the two
+needs flip-flops and the two credit-available flip-flops. Its outputs are the branch
+SRAMs' chip and write enables, the input queue's next read (issued when the head is
+empty or is being written out) and the credit counters. The write data comes straight
+from the head register, which both branch queues share, so the decision never drives a
+256-bit enable.
+
+Every link, internal or external, uses the same credit rule. The receiver counts the
+credits it owes, starting at its whole capacity when its reset ends, and sends one
+pulse per cycle while the count is not zero, starting 8 cycles after its reset ends. The
+initial grant and later returns therefore never collide on the one-bit wire. Every
+sender's counter resets to zero. A queue owes one more credit each time its reader reads
+word 1 of a cell. Cell credits are used inside the tree and on the ingress link, and
+flit credits on the egress links, where the crossbar counts its input buffer in flits.
+
+Leaf unit
+~~~~~~~~~
+
+The leaf reads its leaf queue and splits each word into two flits. It writes its egress
+group number, ``4p + k`` for leaf ``k`` of partition ``p``, into flit 0 bits [19:16].
+Over a cell of fixed length the CRC is affine in the cell's bits, so the leaf updates the
+CRC by XORing in a fixed linear function of the changed field bits and never computes a
+fresh CRC over the data. The 31 SRAMs have no ECC, so this keeps any damage done inside
+the tree visible to the crossbar. The leaf also checks each arriving cell with a
+128-bit-per-cycle CRC engine and pulses ``stat_crc_error`` on a mismatch, which the top
+counts per egress. A failing cell is still stamped, updated and sent.
+
+Flits wait in an egress buffer of ``EGRESS_DEPTH`` flits (planned at 4, 2 to 6 allowed)
+until the leaf holds an egress credit. The leaf reads a word only when the buffer has
+room for it, counting the words already in flight, so the buffer depth sets how much
+slack the leaf has but not its rate.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+The root reads one word every two cycles and a cell has two words, so it accepts one
+cell every four cycles at any fan-out. Every node below keeps that rate, and each leaf
+queue gives one flit per cycle to its egress while the egress has credits.
+
+The plan's latency budget counts edges from the ingress input register to the egress
+output register. Within one phase alignment the path is 24 edges (ingress queue write
+at 4, root branch write at 7, entry queue write at 14, leaf queue write at 20, output at
+24), which leaves 7 of the 31 allowed cycles for stages added for timing. The measured
+latency is printed by the bench's workload run.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 0.943 ns
+     - Core, both levels
+   * - reg_clk
+     - 10 ns
+     - Register port, top only, asynchronous to clk
+
+Both resets are active low and asynchronous at the pins, and each passes a two-stage
+synchronizer (``mrt_sync``) in its own domain. Flip-flops use synchronous reset or
+none, because ASAP7's scan flip-flops have no asynchronous reset. The clocks must
+therefore run during reset. The core reset is stretched to at least 16 cycles after the
+synchronizer releases it. The top registers it once more for each partition, so each
+partition leaves reset one cycle after the top and its ``rst_n`` is a timed synchronous
+input.
+
+The stretch matters at the partition boundary. If the top's reset could last a single
+cycle, the partition, still out of reset at the edge where the top resets, could launch
+an ``up_credit`` pulse that the top captures after its own reset has ended. The
+second-level node would then hold 33 credits for a 32-cell entry queue. With at least 16
+cycles of reset at both levels, any pulse launched before the partition's reset is
+captured while the top is still in reset.
+
+A core reset alone empties every queue and clears all credits, counters and registers.
+A register reset alone returns the register port to idle while traffic goes on. The
+register port crosses into the core with a four-phase request and acknowledge, each
+through ``mrt_sync``. Address, write flag and data are held in reg_clk flip-flops while
+the request is up, and read data in core flip-flops while the acknowledge is up. The
+core's acknowledge and read-data flip-flops are reset only while the synchronized
+request is low, so an access accepted before a core reset completes with the data read
+before it. After its own reset the register side takes a new request only once the
+synchronized acknowledge has been low for two cycles.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are func (scan_en and test_mode at 0) and shift (both at 1, both clocks at
+10 ns). test_mode holds the SRAMs' chip enables low and keeps in_credit and eg_valid
+low. Full scan uses ASAP7's SDFH flip-flops, which have only an inverting output, so
+chains invert. The flip-flops are mapped to DFFHQN cells in synthesis, swapped to their
+SDFH twins after the floorplan and stitched by location after the first global
+placement. Chains stay within one clock domain, the reg_clk flip-flops are on a chain of
+their own, and no chain ends on a synchronizer's first stage.
+
+Wide registers with enables (head registers, flit buffers and 32-bit counters) are
+clocked through ``mrt_clock_gate``, which wraps the kit's ICG cell with scan_en on its
+test enable. A gated register with a reset uses load OR reset as its gate enable, so the
+reset reaches it.
+
+Floorplan
+---------
+
+The top is a rectangle with two partition pairs flanking a central spine. The west pair
+(``u_subtree0`` north, ``u_subtree1`` south) is mirrored (MY) and the east pair
+(``u_subtree2``, ``u_subtree3``) is in R0, so every partition takes its entry on the edge
+facing the spine and puts its four egress ports on the outer edge. The spine holds the
+ingress registers and buffer near the north edge, then the root node, the two root
+branch queues and the two second-level nodes at mid-height, next to the partitions'
+entry pins. Clocks, resets, ingress, credits, register port and scan pins are on the
+north edge. Egress groups 0 to 7 leave on the west edge and 8 to 15 on the east edge,
+numbered north to south. Channels between partitions are at most 10 um.
+
+In the partition (R0 view) the west column holds the entry queue and the two third-level
+queues with their pins facing east, and the east column holds the four leaf queues with
+their pins facing west. The channel between them holds the entry registers, the nodes,
+the queue controllers and the leaf units, so every macro faces both its writer and its
+reader. The macros' pins are on M4 on one vertical edge and each macro blocks M1 to M4.
+The egress buses cross the leaf queues on M6, the only free horizontal layer over a
+macro, so the eg pins are on M6 on the east edge and the M6 straps leave room for them.
+The four leaf queues stack to 187.2 um, so the core is at least 194 um tall with halos.
+The macros sit flush with the core edge, because short rows beside a macro get no taps.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
+power mesh, which joins each partition's M6 supply pins through M7.
+
+Sizes and margins
+-----------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area, taps included, over core area less macro area,
+measured on the routed design, with a target of 56%. Scan flip-flops (SDFHx1 at
+0.365 um2 against 0.292 um2 for DFFHQNx1), the clock tree and repair buffers all count,
+so the outline is sized from the scan-inserted netlist with an allowance for the tree
+and repair. The seven macros take 7 x 33.25 x 46.8 = 10,892 um2. The outline and its
+derivation from the first synthesized netlist are recorded in the run records.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at a level's registers, and the top's tree is
+balanced to the insertion delay in the partitions' timing views, so the two sides of a
+crossing see little skew. Every crossing between the top and a partition is registered
+on both sides. The period less the 28 ps setup uncertainty is split between the two
+sides of each crossing, and the egress links keep the top's budgets plus the short top
+wire from the partition's pin to the die edge.
+
+.. list-table:: Partition budgets (func)
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Budget outside the partition
+     - Reason
+   * - up_valid, up_data, rst_n
+     - in
+     - 450 ps
+     - Top flip-flop to partition pin over the spine
+   * - up_credit, stat_*
+     - out
+     - 450 ps
+     - Partition pin to a top flip-flop in the spine
+   * - eg_credit
+     - in
+     - 445 ps
+     - The top's 425 ps plus 20 ps of top wire
+   * - eg_valid, eg_data
+     - out
+     - 490 ps
+     - The top's 470 ps plus 20 ps of top wire
+
+The top's own side of a crossing then has 943 - 28 - 450 = 465 ps, which covers a
+flip-flop, a buffered route of about 150 um across the spine and a setup time.
+
+IR drop
+~~~~~~~
+
+The 2% per rail is shared between the levels, because their drops add: 1.5% for the top
+(bumps modelled as feed points on M9) and 0.5% inside a partition, fed at its M6 supply
+pins, with 3 mW for each SRAM. In the top's analysis each partition draws the power
+measured at its own sign-off run.
+
+Repair margins toward B0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data slew limit from
+160 ps to 120 ps, and its ECO may touch at most 3% of the cells of a level (about 840 in a
+partition and 390 in the top). The SRAM's typical view asks 50 ps of hold on every input,
+and a partition has 1,848 SRAM input pins, so a repair that leaves only the A0 margin
+there could need more than 1,100 changes for B0. The A0 flow therefore repairs hold with
+a margin of 10 ps beyond A0's uncertainty, which already covers B0's, and repairs slew
+to 110 ps. The B0 ECO is then left with the paths that the routed parasitics move,
+which the B0 run measures against the 3% limit. The 56% utilization leaves room for
+its buffers.
