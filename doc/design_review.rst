@@ -22,7 +22,7 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The bitmap is never rewritten. Each node reads its own fixed slice, and both
        branch queues take the same word.
-     - Bench ``test=random``: every single-destination bitmap and random multicast,
+     - Bench ``test=multicast``: every single-destination bitmap and random multicast,
        every egress checked against the model.
    * - 2
      - A core reset of the tree alone leaves the crossbar holding the leaf's old flit
@@ -32,7 +32,7 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
      - rst_n resets both ends of every link. Each side starts its grant 8 cycles after
        its own reset ends and restarts framing at reset. The integration notes state the
        rule.
-     - Bench ``test=reset_core``: core reset in mid-traffic with the partner models
+     - Bench ``test=core_reset``: core reset in mid-traffic with the partner models
        reset together, then traffic and an eg_credit pulse in the first cycle after.
    * - 3
      - A read is acknowledged, then a core reset clears the acknowledge and the read
@@ -42,7 +42,7 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
      - The core's acknowledge and read-data flip-flops are reset only while the
        synchronized request is low. After its own reset the register side waits for the
        synchronized acknowledge to be low for two cycles.
-     - Bench ``test=reset_core_csr`` and ``test=reset_reg``, each with an access in the
+     - Bench ``test=reset_during_read`` and ``test=register_reset``, each with an access in the
        first cycle after the reset.
    * - 4
      - A bit of flit 2 flips in an SRAM. A leaf that computed a fresh CRC would hide
@@ -76,7 +76,7 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
      - minor
      - Each receiver counts the credits it owes and sends one pulse per cycle while the
        count is not zero.
-     - Bench ``test=reset_core``: the arbiter's credit count returns to 32 after traffic
+     - Bench ``test=core_reset``: the arbiter's credit count returns to 32 after traffic
        drains.
    * - 8
      - One ingress flit beyond the granted credits overwrites the oldest unread word and
@@ -96,7 +96,7 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
        its clock never ticks.
      - minor
      - A gated register with a reset uses load OR reset as its gate enable.
-     - Bench ``test=reset_core_csr`` (counters non-zero before the reset, zero after)
+     - Bench ``test=reset_during_read`` (counters non-zero before the reset, zero after)
        and the four-state reset simulation.
    * - 11
      - Clearing the ingress enable between flits of a credited cell misframes every

@@ -172,6 +172,39 @@ at 4, root branch write at 7, entry queue write at 14, leaf queue write at 20, o
 24), which leaves 7 of the 31 allowed cycles for stages added for timing. The measured
 latency is printed by the bench's workload run.
 
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models in model/ check the credit rules before the RTL relies on them
+(``make model``, outside CI). The first is the cell credit link across the partition
+boundary, with one register on each side for data and credit, a 2-cell queue, the
+8-cycle grant delay and core resets of any length at either end, where either end may
+see the reset one cycle after the other. The second is one binary node cycle by cycle,
+with its input queue, head register, admission, credit counters, branch queues of 1 or 2
+cells and readers that may block. They check queue overflow, credits beyond capacity,
+framing, order, a conservation invariant (credit, owed, pulse in flight and cells held
+add up to the capacity) and that all traffic drains.
+
+Both pass with resets of two cycles or more. A one-cycle reset fails in two ways: a credit
+pulse launched by the partition survives the top's reset, and a sender one cycle late
+sends the second word of a cell into a receiver that has just restarted framing. The
+models settled these points, which the RTL follows.
+
+* The grant delay counts the first cycle out of reset as cycle 0, so the first credit
+  pulse is in its output register in cycle 8.
+* The valid and credit registers on each side of a boundary are reset by their own
+  side's reset. A credit reaching a sender in reset, or a word reaching a receiver in
+  reset, is dropped without error.
+* Admission uses the credit count before the pulse returning in the same cycle, and the
+  counter takes both.
+* A head waits only when a needed branch has no credit. That branch then holds its whole
+  capacity, or its freed credits are on their way back, so "a blocked branch stalls its
+  sibling only after its own queue is full" includes the few cycles of the return path.
+
+Each counterexample is a bench run. The one-cycle reset is ``test=short_reset``, a reset
+of one end alone is ``test=core_reset``, and a cell whose word 0 takes a branch's last
+credit is part of ``test=multicast``.
+
 Clocks and resets
 -----------------
 

@@ -136,12 +136,12 @@ module mrt_node
     end
 
     // Credit protocol
-    assert property (@(posedge clk) reset || !credit_taken[branch] || credit_count[branch] != '0);
-    assert property (@(posedge clk) reset || !branch_credit[branch] || credit_count[branch] != CREDIT_COUNT_WIDTH'(CREDIT_CAPACITY));
+    assert property (@(posedge clk) (reset !== 1'b0) || !credit_taken[branch] || credit_count[branch] != '0);
+    assert property (@(posedge clk) (reset !== 1'b0) || !branch_credit[branch] || credit_count[branch] != CREDIT_COUNT_WIDTH'(CREDIT_CAPACITY));
   end
 
   // Phases
-  assert property (@(posedge clk) reset || !input_read || write_phase);
-  assert property (@(posedge clk) reset || !head_load || !write_phase);
+  assert property (@(posedge clk) (reset !== 1'b0) || !input_read || write_phase);
+  assert property (@(posedge clk) (reset !== 1'b0) || !head_load || !write_phase);
 
 endmodule

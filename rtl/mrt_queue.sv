@@ -110,8 +110,8 @@ module mrt_queue
   end
 
   // Phases and overflow
-  assert property (@(posedge clk) reset || !write_enable || write_phase);
-  assert property (@(posedge clk) reset || !read_enable || (!write_phase && !empty));
-  assert property (@(posedge clk) reset || !write_enable || empty || write_pointer != read_pointer);
+  assert property (@(posedge clk) (reset !== 1'b0) || !write_enable || write_phase);
+  assert property (@(posedge clk) (reset !== 1'b0) || !read_enable || (!write_phase && !empty));
+  assert property (@(posedge clk) (reset !== 1'b0) || !write_enable || empty || write_pointer != read_pointer);
 
 endmodule
