@@ -77,8 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mrt.func.sdc",
-      "constraints/mrt.shift.sdc"
+      "constraints/mrt.func.sdc"
     ]
   },
   "goal": {

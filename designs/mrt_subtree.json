@@ -65,8 +65,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mrt_subtree.func.sdc",
-      "constraints/mrt_subtree.shift.sdc"
+      "constraints/mrt_subtree.func.sdc"
     ]
   },
   "goal": {

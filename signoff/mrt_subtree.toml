@@ -1,0 +1,74 @@
+# Sign-off of the partition, the four-output subtree
+include = "signoff/mrt_subtree.limits.toml"
+design = "designs/mrt_subtree.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrt_subtree.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrt_subtree.shift.sdc"]
+
+# Port budgets, derived from the top's: a crossing between the levels leaves the partition about half
+# the period, the reset more since it reaches every register, the egress links carry the top's budgets
+# plus its port buffer, and the scan ports the top's 40% plus its route from the north edge
+[[timing.port]]
+name = ["up_*", "eg_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["up_credit", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[files]
+synth = "build/mrt_subtree/synth/synth.v"
+def = "build/mrt_subtree/pnr/8_finish.def"
+gds = "build/mrt_subtree/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "tied at the top to the partition's number, so it never changes while the clock runs"
+
+[routing]
+top_supply_layer = "M6"
