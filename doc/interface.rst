@@ -418,4 +418,5 @@ its part_index. Its links behave as the top's, with the differences below.
 
 All partition outputs come from flip-flops, eg_valid through an AND with test_mode. The
 partition leaves reset one cycle after the top and starts its credit grant 8 cycles
-after that. Every partition input is registered at the partition edge.
+after that. Every partition input but rst_n is registered at the partition edge. rst_n
+drives the partition's reset tree directly and has its own budget.

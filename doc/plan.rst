@@ -316,27 +316,52 @@ wire from the partition's pin to the die edge.
 
    * - Partition ports
      - Direction
-     - Budget outside the partition
-     - Reason
-   * - up_valid, up_data, rst_n
+     - Budget outside
+     - Left inside
+     - Derivation
+   * - up_valid, up_data
      - in
-     - 450 ps
-     - Top flip-flop to partition pin over the spine
-   * - up_credit, stat_*
-     - out
-     - 450 ps
-     - Partition pin to a top flip-flop in the spine
+     - 470 ps
+     - 445 ps
+     - About half the period. The top's side holds the second-level node's output
+       flip-flop and about 150 um of buffered route across the spine.
+   * - rst_n
+     - in
+     - 300 ps
+     - 615 ps
+     - A top flip-flop drives the pin alone, while inside the reset reaches every
+       register through a buffer tree.
    * - eg_credit
      - in
+     - 470 ps
      - 445 ps
-     - The top's 425 ps plus 20 ps of top wire
+     - The top's 425 ps plus 45 ps for the top's port buffer (BUFx2 into 10 fF, about
+       40 ps at SS) and its short wire to the die edge.
+   * - up_credit, stat_*
+     - out
+     - 470 ps
+     - 445 ps
+     - About half the period, from a partition flip-flop straight to the pin.
    * - eg_valid, eg_data
      - out
-     - 490 ps
-     - The top's 470 ps plus 20 ps of top wire
+     - 515 ps
+     - 400 ps
+     - The top's 470 ps plus the same 45 ps.
+   * - scan_in, scan_en, test_mode, scan_out
+     - in, out
+     - 560 ps
+     - 355 ps
+     - The top's 40% of the period (380 ps) plus 180 ps of route from the north edge.
+   * - part_index
+     - in
+     - static
+     -
+     - Tied at the top, bounded by one period with no hold check.
 
-The top's own side of a crossing then has 943 - 28 - 450 = 465 ps, which covers a
-flip-flop, a buffered route of about 150 um across the spine and a setup time.
+"Left inside" is 943 - 28 - budget. The budget outside is the top's side of the
+crossing. For the up link its 470 ps cover the top's output flip-flop, about 150 um of
+buffered route across the spine and the partition's pin. In shift mode every port has
+4 ns, as at the top.
 
 IR drop
 ~~~~~~~
