@@ -7,7 +7,9 @@ module mrt_leaf
   import mrt_pkg::*;
   import mrt_crc_pkg::*;
 #(
-  parameter int EGRESS_DEPTH = 4
+  // Any depth from 2 to 6 keeps one flit per cycle. 6 brings the partition nearest its
+  // planned cell count.
+  parameter int EGRESS_DEPTH = 6
 ) (
   input  logic                   clk,
   input  logic                   reset,
