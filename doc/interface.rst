@@ -351,7 +351,10 @@ Test mode
 ---------
 
 When test_mode is high, every SRAM's chip enable is held low and in_credit and eg_valid
-are held low. scan_en selects the scan path of every scan flip-flop and enables every
+are held low. Credits owed while test_mode is high stay owed, but an in_credit pulse
+already launched in the cycle in which test_mode rises is lost, so the arbiter's count
+is exact again only after a core reset. test_mode is meant to change with the core in
+reset or with no traffic. scan_en selects the scan path of every scan flip-flop and enables every
 clock gate. Both are 0 in functional mode. Scan shift runs both clocks at 100 MHz.
 
 Partition ports

@@ -110,11 +110,13 @@ module mrt_tb;
 
   // Crossbar, the receiver on each egress link. In mirror mode it returns a
   // flit's credit in the cycle the flit arrives, in random mode it drains its
-  // buffer at a random rate, and in hold mode it returns nothing.
+  // buffer at a random rate, and in hold mode it returns nothing. In probe
+  // mode it sends a single pulse at crossbar_probe_edge, whatever the count.
   typedef enum {
     CROSSBAR_MIRROR,
     CROSSBAR_RANDOM,
-    CROSSBAR_HOLD
+    CROSSBAR_HOLD,
+    CROSSBAR_PROBE
   } crossbar_mode_t;
 
   crossbar_mode_t crossbar_mode[GROUPS];
@@ -126,6 +128,7 @@ module mrt_tb;
   int crossbar_flits[GROUPS];
   int crossbar_history[GROUPS][8];
   bit crossbar_inject[GROUPS];
+  longint unsigned crossbar_probe_edge[GROUPS];
   bit crossbar_noise = 0;
 
   // Test mode, with the monitors off until the next core reset
@@ -335,7 +338,8 @@ module mrt_tb;
         end
         // A cell that arrived without gaps leaves without gaps while the tree holds credits
         known = crossbar_history[g][(cycle - CREDIT_DELAY) % 8];
-        if (known - crossbar_flits[g] > 0 && model.expected[g].size() > 0 && model.expected[g][0].gapless) begin
+        if (known - crossbar_flits[g] > 0 && model.expected[g].size() > 0 && model.expected[g][0].gapless
+            && crossbar_mode[g] != CROSSBAR_PROBE) begin
           fail($sformatf("group %0d cell %0d: no flit %0d while the tree holds %0d credits", g,
                          group_cells[g], egress_flits[g], known - crossbar_flits[g]));
         end
@@ -380,6 +384,15 @@ module mrt_tb;
       if (core_in_reset || target < release_edge + crossbar_grant_edge[g]) begin
         if (crossbar_noise && (core_in_reset || target <= release_edge + PARTITION_OUT_OF_RESET - 1)) begin
           pulse = random.chance(40);
+        end
+        eg_credit[g] = pulse;
+        continue;
+      end
+
+      if (crossbar_mode[g] == CROSSBAR_PROBE) begin
+        if (target == crossbar_probe_edge[g]) begin
+          pulse = 1;
+          crossbar_pulses[g]++;
         end
         eg_credit[g] = pulse;
         continue;
@@ -918,6 +931,7 @@ module mrt_tb;
     end
     crossbar_mode[blocked] = CROSSBAR_MIRROR;
     drain();
+    partition_blocked();
 
     note("random multicast with heavy backpressure and blocked groups");
     set_crossbars(CROSSBAR_RANDOM, 30, 100);
@@ -930,6 +944,44 @@ module mrt_tb;
       crossbar_mode[g] = CROSSBAR_RANDOM;
     end
     drain();
+  endtask
+
+  // Every partition is built alike, so each holds the same number of cells
+  // for itself when its four groups are blocked, and every cell leaves intact
+  // once credits flow again
+  task automatic partition_blocked();
+    logic [3:0] slices[$];
+    int unsigned held[4];
+
+    for (int i = 0; i < 260; i++) begin
+      slices.push_back(random.chance(70) ? 4'hF : 4'(1 + random.below(15)));
+    end
+    arbiter_gap_percent = 0;
+    arbiter_flit_gap_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      int unsigned first = model.accepted_first.size();
+      note($sformatf("groups %0d to %0d blocked under %0d cells for partition %0d alone", 4 * p, 4 * p + 3,
+                     slices.size(), p));
+      set_crossbars(CROSSBAR_MIRROR);
+      for (int g = 4 * p; g < 4 * p + 4; g++) begin
+        crossbar_mode[g] = CROSSBAR_HOLD;
+      end
+      foreach (slices[i]) begin
+        send(16'(slices[i]) << (4 * p));
+      end
+      wait_stall(300, 8000);
+      held[p] = model.accepted_first.size() - first;
+      note($sformatf("partition %0d held %0d cells when the ingress stalled", p, held[p]));
+      if (arbiter_queue.size() == 0) begin
+        fail($sformatf("bench: partition %0d took all %0d cells, so its queues never filled", p, slices.size()));
+      end
+      if (held[p] != held[0]) begin
+        fail($sformatf("partition %0d held %0d cells for its blocked groups, partition 0 held %0d", p, held[p],
+                       held[0]));
+      end
+      set_crossbars(CROSSBAR_MIRROR);
+      drain();
+    end
   endtask
 
   task automatic run_core_reset();
@@ -984,6 +1036,127 @@ module mrt_tb;
       end
     end
     test_mode_phase();
+    half_cell_and_test_mode_phase();
+  endtask
+
+  // A cell counts as sent only when its last flit leaves, and test_mode
+  // withholds in_credit pulses but keeps the credits owed
+  task automatic half_cell_and_test_mode_phase();
+    bit complete;
+    int owed = 4 + random.below(20);
+    int hold = 2 + random.below(10);
+
+    note("a broadcast cell stopped after two flits on every group, after a core reset");
+    arbiter_queue.delete();
+    set_crossbars(CROSSBAR_HOLD);
+    core_reset(16);
+    for (int g = 0; g < GROUPS; g++) begin
+      crossbar_owed[g] = 2;
+    end
+    send(16'hFFFF);
+    for (int waited = 0; waited < 400 && model.accepted_first.size() == 0; waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (egress_flits[g] != 2) begin
+        fail($sformatf("group %0d sent %0d flits of the cell on 2 credits", g, egress_flits[g]));
+      end
+    end
+    wait_cycles(mrt_reference::SLACK);
+    for (int g = 0; g < GROUPS; g++) begin
+      register_check(ADDR_CELLS_SENT + g);
+    end
+
+    note("the rest of the credits, then the cell counts once");
+    for (int g = 0; g < GROUPS; g++) begin
+      crossbar_owed[g] = EGRESS_FLITS - 2;
+    end
+    complete = 0;
+    for (int waited = 0; waited < 400 && !complete; waited++) begin
+      wait_cycles(1);
+      complete = 1;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (model.sent[g].size() == 0) begin
+          complete = 0;
+        end
+      end
+    end
+    wait_cycles(mrt_reference::SLACK + 16);
+    for (int g = 0; g < GROUPS; g++) begin
+      register_check(ADDR_CELLS_SENT + g);
+    end
+    set_crossbars(CROSSBAR_MIRROR);
+    drain();
+
+    // INGRESS_EN is set while test_mode is high, so the owed credits must wait
+    // for test_mode to fall. It is clear when test_mode rises, so no pulse is
+    // on its way then.
+    note($sformatf("%0d ingress credits owed with INGRESS_EN clear, then test_mode while INGRESS_EN is set", owed));
+    register_write(ADDR_CTRL, 0);
+    send_multicast(owed);
+    drain();
+    if (arbiter_credits != INGRESS_CELLS - owed) begin
+      fail($sformatf("arbiter holds %0d ingress credits with %0d owed, expected %0d", arbiter_credits, owed,
+                     INGRESS_CELLS - owed));
+    end
+    @(negedge clk);
+    test_mode = 1;
+    fork
+      begin
+        register_write(ADDR_CTRL, 1);
+        wait_cycles(hold);
+        @(negedge clk);
+        test_mode = 0;
+      end
+      while (test_mode === 1) begin
+        @(posedge clk);
+        if (test_mode === 1 && in_credit !== 0) begin
+          fail("in_credit not held low in test mode");
+        end
+      end
+    join
+    wait_cycles(owed + 20);
+    if (arbiter_credits != INGRESS_CELLS) begin
+      fail($sformatf("arbiter holds %0d ingress credits after INGRESS_EN was set in test mode, expected %0d",
+                     arbiter_credits, INGRESS_CELLS));
+    end
+    send_multicast(100);
+    drain();
+    check_all_registers();
+  endtask
+
+  // test_mode raised during the ingress credit grant after a core reset. The
+  // owed credits must all arrive after it falls. This run is kept out of the
+  // listed runs because the design loses the pulse that is on in_credit when
+  // test_mode rises. test_mode changes a quarter cycle after a rising edge, so
+  // that in_credit has settled when the arbiter looks at it.
+  task automatic run_test_mode_in_grant();
+    for (int round = 0; round < 4; round++) begin
+      int from = FIRST_INGRESS_CREDIT + 1 + random.below(24);
+      int hold = 2 + random.below(10);
+      note($sformatf("test_mode for %0d cycles from edge %0d, during the ingress credit grant", hold, from));
+      arbiter_queue.delete();
+      core_reset(16, 0);
+      wait_release(from - 1);
+      #(period_ns / 4 * 1ns);
+      test_mode = 1;
+      repeat (hold) begin
+        @(posedge clk);
+        if (in_credit !== 0) begin
+          fail("in_credit not held low in test mode");
+        end
+      end
+      #(period_ns / 4 * 1ns);
+      test_mode = 0;
+      wait_release(FIRST_INGRESS_CREDIT + INGRESS_CELLS + hold + 20);
+      if (arbiter_credits != INGRESS_CELLS) begin
+        fail($sformatf("arbiter holds %0d ingress credits after test_mode was high for %0d cycles of the grant, expected %0d",
+                       arbiter_credits, hold, INGRESS_CELLS));
+      end
+      send_multicast(100);
+      drain();
+    end
   endtask
 
   task automatic test_mode_phase();
@@ -1262,6 +1435,146 @@ module mrt_tb;
     register_write(ADDR_ERROR, 32'hFFFF_FFFF);
     register_check(ADDR_ERROR);
     check_all_registers();
+    credit_at_full_count();
+  endtask
+
+  // Offsets of the probe pulse from the first flit of a cell at eg_valid. A
+  // first trial with the pulse well after every flit measures the latency.
+  localparam int PROBE_OFFSETS[7] = '{-4, -3, -2, -1, 0, 1, 2};
+  localparam int PROBE_CELLS = 9;
+  localparam int LATENCY_TRIAL_EDGE = 60;
+
+  // An egress credit pulse while a group holds 32 credits is lost and flagged
+  // only when it would raise the count above 32. A pulse in the cycle in which
+  // a flit leaves takes effect with the flit. Each trial starts with every
+  // group at 32 credits, sends nine broadcast cells and one pulse a group, and
+  // the group then sends 33 flits if the pulse was counted or 32 if it was
+  // lost, and its flag must be set exactly when it was lost.
+  task automatic credit_at_full_count();
+    int latency[GROUPS];
+    bit seen_lost[GROUPS][-8:8];
+    bit seen_counted[GROUPS][-8:8];
+
+    note("egress credit pulses at a full count, around the cycle in which a flit leaves");
+    arbiter_gap_percent = 0;
+    arbiter_flit_gap_percent = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      latency[g] = 0;
+      for (int offset = -8; offset <= 8; offset++) begin
+        seen_lost[g][offset] = 0;
+        seen_counted[g][offset] = 0;
+      end
+    end
+
+    for (int trial = -1; trial < $size(PROBE_OFFSETS); trial++) begin
+      int start_flits[GROUPS];
+      int start_cells[GROUPS];
+      int unsigned first_cell = model.accepted_first.size();
+      longint unsigned start;
+      longint unsigned request_edge;
+      longint unsigned acknowledge_edge;
+      logic [31:0] flags;
+      logic [15:0] lost = '0;
+      bit acknowledged;
+
+      for (int g = 0; g < GROUPS; g++) begin
+        crossbar_mode[g] = CROSSBAR_PROBE;
+        crossbar_probe_edge[g] = 0;
+        start_flits[g] = crossbar_flits[g];
+        start_cells[g] = group_first_log[g].size();
+      end
+
+      // Release the cells on an even edge, so that every trial sees the same latency
+      arbiter_pause = 1;
+      for (int i = 0; i < PROBE_CELLS; i++) begin
+        send(16'hFFFF);
+      end
+      wait_cycles(1);
+      while (cycle % 2 != 0) begin
+        wait_cycles(1);
+      end
+      start = cycle + 2;
+      for (int g = 0; g < GROUPS; g++) begin
+        crossbar_probe_edge[g] = longint'(start) + (trial < 0 ? LATENCY_TRIAL_EDGE : latency[g] + PROBE_OFFSETS[trial]);
+      end
+      arbiter_pause = 0;
+      wait_cycles(4 * PROBE_CELLS + 120);
+
+      if (model.accepted_first.size() != first_cell + PROBE_CELLS
+          || model.accepted_first.edges[first_cell] != start) begin
+        fail($sformatf("bench: the probe cells did not start at edge %0d", start));
+        return;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        int sent = crossbar_flits[g] - start_flits[g];
+        int offset;
+        if (group_first_log[g].size() <= start_cells[g]) begin
+          fail($sformatf("group %0d sent no flit of the probe cells", g));
+          continue;
+        end
+        if (trial < 0) begin
+          latency[g] = group_first_log[g][start_cells[g]] - start;
+        end
+        offset = longint'(crossbar_probe_edge[g]) - longint'(group_first_log[g][start_cells[g]]);
+        if (sent == EGRESS_FLITS) begin
+          // The pulse was lost, so the crossbar takes it back
+          lost[g] = 1;
+          crossbar_pulses[g]--;
+          if (offset >= -8 && offset <= 8) begin
+            seen_lost[g][offset] = 1;
+          end
+        end else if (sent == EGRESS_FLITS + 1) begin
+          // The pulse was counted, so the crossbar keeps one flit of buffer for it
+          crossbar_buffer[g]--;
+          if (offset >= -8 && offset <= 8) begin
+            seen_counted[g][offset] = 1;
+          end
+        end else begin
+          fail($sformatf("group %0d sent %0d flits on 32 credits and one pulse %0d cycles from its first flit", g,
+                         sent, offset));
+        end
+      end
+
+      register_access(0, ADDR_ERROR, '0, flags, acknowledged, request_edge, acknowledge_edge);
+      if (!acknowledged) begin
+        return;
+      end
+      if (trial < 0) begin
+        note($sformatf("probe pulse after the cells: lost on groups 0x%04h, flags 0x%04h", lost, flags[31:16]));
+      end else begin
+        note($sformatf("probe pulse %0d cycles from the first flit at eg_valid: lost on groups 0x%04h, flags 0x%04h",
+                       PROBE_OFFSETS[trial], lost, flags[31:16]));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (flags[16 + g] && !lost[g]) begin
+          fail($sformatf("group %0d: EGRESS_CREDIT_OVERFLOW set by a pulse %0d cycles from the first flit, which was counted (33 flits sent on 32 credits and the pulse)",
+                         g, longint'(crossbar_probe_edge[g]) - longint'(group_first_log[g][start_cells[g]])));
+        end else if (!flags[16 + g] && lost[g]) begin
+          fail($sformatf("group %0d: a pulse %0d cycles from the first flit was lost (32 flits sent on 32 credits and the pulse) without EGRESS_CREDIT_OVERFLOW",
+                         g, longint'(crossbar_probe_edge[g]) - longint'(group_first_log[g][start_cells[g]])));
+        end
+      end
+      if (flags[15:0] != {15'b0, model.ingress_overrun}) begin
+        fail($sformatf("ERROR reads 0x%08h with INGRESS_OVERRUN expected %0d", flags, model.ingress_overrun));
+      end
+      model.credit_overflow = lost;
+      register_write(ADDR_ERROR, 32'hFFFF_0000);
+      set_crossbars(CROSSBAR_MIRROR);
+      drain();
+    end
+
+    // The sweep must cross the cycle in which a pulse stops being lost
+    for (int g = 0; g < GROUPS; g++) begin
+      bit crossed = 0;
+      for (int offset = -8; offset < 8; offset++) begin
+        if (seen_lost[g][offset] && seen_counted[g][offset + 1]) begin
+          crossed = 1;
+        end
+      end
+      if (!crossed) begin
+        fail($sformatf("bench: the probe pulses on group %0d never met the first flit's cycle", g));
+      end
+    end
   endtask
 
   task automatic run_registers();
@@ -1404,6 +1717,7 @@ module mrt_tb;
       "errors": run_errors();
       "registers": run_registers();
       "short_reset": run_short_reset();
+      "test_mode_in_grant": run_test_mode_in_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
