@@ -1,0 +1,109 @@
+# Layout stages, run by laypnr on the Tcl stages in flow/
+
+ROUTER ?= laypnr
+PNR_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+PNR_SCRIPTS_mrt_subtree := floorplan_subtree.tcl pdn_subtree.tcl scan_swap.tcl place.tcl cts.tcl groute.tcl route.tcl finish.tcl
+PNR_SCRIPTS_mrt := floorplan_top.tcl pdn_top.tcl scan_swap.tcl place.tcl cts.tcl groute.tcl route.tcl finish.tcl
+
+NETLIST_mrt_subtree ?= build/mrt_subtree/synth/synth.v
+NETLIST_mrt ?= build/mrt/synth/synth.v
+SDC_mrt_subtree ?= constraints/mrt_subtree.func.sdc
+SDC_mrt ?= constraints/mrt.func.sdc
+
+# The top reads the placed partition's abstract and timing views
+BLOCK_LEFS_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree.lef)
+BLOCK_LIBS_SS_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree_SS.lib)
+BLOCK_LIBS_FF_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree_FF.lib)
+
+# Stage N of level L: $(call pnr_run,L,N,script[,VARIABLE=value])
+define pnr_run
+	@mkdir -p build/$(1)/pnr/logs
+	@echo "layout $(1) $(2)"
+	@cd build/$(1)/pnr && /usr/bin/env LEVEL=$(1) RESULTS=$(abspath build/$(1)/pnr) FLOW_DIR=$(abspath flow) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) NETLIST=$(abspath $(NETLIST_$(1))) \
+	  SDC=$(abspath $(SDC_$(1))) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SS="$(BLOCK_LIBS_SS_$(1))" \
+	  BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" $(4) \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath flow/$(3)) > logs/$(2).log 2>&1 \
+	  || { tail -n 30 logs/$(2).log; exit 1; }
+	@tail -n 1 build/$(1)/pnr/logs/$(2).log
+endef
+
+define pnr_level
+build/$(1)/pnr/1_floorplan.odb: $$(NETLIST_$(1)) flow/$(word 1,$(PNR_SCRIPTS_$(1))) flow/common.tcl flow/$(1).tcl $$(PNR_BLOCK_VIEWS_$(1))
+	$$(call pnr_run,$(1),1_floorplan,$(word 1,$(PNR_SCRIPTS_$(1))))
+
+build/$(1)/pnr/2_pdn.odb: build/$(1)/pnr/1_floorplan.odb flow/$(word 2,$(PNR_SCRIPTS_$(1)))
+	$$(call pnr_run,$(1),2_pdn,$(word 2,$(PNR_SCRIPTS_$(1))))
+
+build/$(1)/pnr/3_scan.odb: build/$(1)/pnr/2_pdn.odb flow/scan_swap.tcl
+	$$(call pnr_run,$(1),3_scan,scan_swap.tcl)
+
+build/$(1)/pnr/4_place.odb: build/$(1)/pnr/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $$(SDC_$(1))
+	$$(call pnr_run,$(1),4_place,place.tcl)
+
+build/$(1)/pnr/5_cts.odb: build/$(1)/pnr/4_place.odb flow/cts.tcl
+	$$(call pnr_run,$(1),5_cts,cts.tcl)
+
+build/$(1)/pnr/6_groute.odb: build/$(1)/pnr/5_cts.odb flow/groute.tcl
+	$$(call pnr_run,$(1),6_groute,groute.tcl)
+
+build/$(1)/pnr/7_route.odb: build/$(1)/pnr/6_groute.odb flow/route.tcl
+	$$(call pnr_run,$(1),7_route,route.tcl)
+
+build/$(1)/pnr/8_finish.odb: build/$(1)/pnr/7_route.odb flow/finish.tcl
+	$$(call pnr_run,$(1),8_finish,finish.tcl)
+
+build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/8_finish.odb flow/views.tcl
+	$$(call pnr_run,$(1),views_$$*,views.tcl,CORNER=$$*)
+
+build/$(1)/pnr/$(1).lef: build/$(1)/pnr/$(1)_SS.lib
+
+build/$(1)/final.gds: build/$(1)/pnr/8_finish.odb flow/merge_gds.py $$(PNR_BLOCK_GDS_$(1))
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=build/$(1)/pnr/8_finish.def -rd out_gds=$$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(PNR_BLOCK_GDS_$(1)))" \
+	  -rd block_lef_files="$(BLOCK_LEFS_$(1))" > build/$(1)/pnr/logs/gds.log 2>&1 \
+	  || { tail -n 20 build/$(1)/pnr/logs/gds.log; exit 1; }
+
+.PHONY: check-floorplan-$(1) $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-views $(1)-pictures
+$(1)-floorplan: build/$(1)/pnr/1_floorplan.odb
+$(1)-pdn: build/$(1)/pnr/2_pdn.odb
+$(1)-scan: build/$(1)/pnr/3_scan.odb
+$(1)-place: build/$(1)/pnr/4_place.odb
+$(1)-cts: build/$(1)/pnr/5_cts.odb
+$(1)-groute: build/$(1)/pnr/6_groute.odb
+$(1)-route: build/$(1)/pnr/7_route.odb
+$(1)-finish: build/$(1)/pnr/8_finish.odb
+$(1)-gds: build/$(1)/final.gds
+$(1)-views: build/$(1)/pnr/$(1)_SS.lib build/$(1)/pnr/$(1)_FF.lib build/$(1)/pnr/$(1).lef
+
+check-floorplan-$(1): build/$(1)/pnr/4_place.odb scripts/check_floorplan.tcl
+	LEVEL=$(1) DEF=build/$(1)/pnr/4_place.def BLOCK_LEFS="$(BLOCK_LEFS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/$(1)/pnr/logs/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep -E '^(ok|FAIL|check_floorplan)' build/$(1)/pnr/logs/check_floorplan.log; exit $$$$status
+
+$(1)-pictures: build/$(1)/pnr/6_groute.odb flow/pictures.tcl flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS=$(abspath build/$(1)/pnr) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" PICTURE=$(abspath runs/$(1)_placement.png) \
+	  $(OPENROAD) -no_init -exit flow/pictures.tcl > build/$(1)/pnr/logs/pictures.log 2>&1 \
+	  || { tail -n 20 build/$(1)/pnr/logs/pictures.log; exit 1; }
+	convert runs/$(1)_placement.png -colors 16 runs/$(1)_placement.png
+	$(KLAYOUT) -zz -r flow/congestion_map.py -rd segments=build/$(1)/pnr/6_groute.segments \
+	  -rd in_def=build/$(1)/pnr/6_groute.def -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd adjustments="$$$$(sed -n 's/^set layer_adjustments {\(.*\)}/\1/p' flow/$(1).tcl)" \
+	  -rd out_png=runs/$(1)_congestion.png >> build/$(1)/pnr/logs/pictures.log 2>&1 \
+	  || { tail -n 20 build/$(1)/pnr/logs/pictures.log; exit 1; }
+endef
+
+PNR_BLOCK_VIEWS_mrt := build/mrt_subtree/pnr/mrt_subtree.lef build/mrt_subtree/pnr/mrt_subtree_SS.lib build/mrt_subtree/pnr/mrt_subtree_FF.lib
+PNR_BLOCK_GDS_mrt := build/mrt_subtree/final.gds
+
+$(eval $(call pnr_level,mrt_subtree))
+$(eval $(call pnr_level,mrt))
+
+# Floorplan and scan targets on the placed design of each level
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-mrt_subtree check-floorplan-mrt
