@@ -1,0 +1,53 @@
+# Pupuke-MRT: synthesis, layout, checks and sign-off of mrt_subtree and mrt
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk
+include tools/sim.mk
+include scripts/checks.mk
+
+LEVELS := mrt_subtree mrt
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help synth place route gds views bench model ci signoff early
+
+help:
+	@echo "make ci          checks run on every landing (see README)"
+	@echo "make synth       synthesize both levels"
+	@echo "make place       layout of both levels through placement"
+	@echo "make gds         layout of both levels to GDS"
+	@echo "make bench       design and bench checks of both levels"
+	@echo "make model       Murphi models of the credit link and the node"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+
+synth: synth-mrt_subtree synth-mrt
+
+place: mrt_subtree-place mrt-place
+
+gds: mrt_subtree-gds mrt-gds
+
+views: mrt_subtree-views
+
+model:
+	$(MAKE) -C model
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+early: build/mrt_subtree/pnr/4_place.odb build/mrt/synth/synth.v
+	signoff run signoff/mrt_subtree.toml --early build/mrt_subtree/pnr/4_place.def --out $(SIGNOFF_OUT)/mrt_subtree.early
+	signoff run signoff/mrt.toml --early build/mrt/synth/synth.v --out $(SIGNOFF_OUT)/mrt.early
+
+ci:
+	bash scripts/ci.sh
+
+signoff: gds
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) checks || status=1; exit $$status

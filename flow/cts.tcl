@@ -1,0 +1,122 @@
+# Clock tree from the level's clock pins, RAM clock pins hung on the register tree, repair
+source $::env(FLOW_DIR)/common.tcl
+load_stage 4_place {SS FF}
+read_constraints 0
+set_layout_rules
+free_flow_ports
+estimate_parasitics -placement
+
+# RAM clock pins leave the tree builder, which would balance them apart from the registers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_ram} {
+    set clock_pin [$inst findITerm clk]
+    dict set ram_clock_nets $inst [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# Nets of the tree below a net, through its buffers but not its clock gates
+proc clock_tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Each RAM clock pin gets a buffer of its own beside the pin, driven from the tree net near it whose
+# arrival brings the RAM clock a set time before the registers' mean arrival. That eases hold at the
+# RAM inputs and gives its read path that time. The choice is made again with the measured error.
+proc tree_net_near {root pin target} {
+  global ram_clock_wire_cost dbu
+  set best ""
+  set best_cost 1e30
+  foreach net [clock_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ram_clock_buffer* [[$driver getInst] getName]]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {double(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / $dbu}]
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set cost [expr {abs($arrival - $target) + $ram_clock_wire_cost * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set goal [expr {$register_arrival - $ram_clock_advance}]
+set buffers {}
+dict for {inst root} $ram_clock_nets {
+  set pin [[$inst findITerm clk] getBBox]
+  [$inst findITerm clk] connect [tree_net_near $root $pin [expr {$goal - $ram_clock_buffer_delay}]]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set x [expr {double([$pin xCenter]) / $dbu + $side * ($macro_pin_halo + 0.5)}]
+  set y [expr {double([$pin yCenter]) / $dbu - 1.0}]
+  dict set buffers $inst [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name ram_clock_buffer -net_name ram_clock]
+}
+detailed_placement
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  dict for {inst root} $ram_clock_nets {
+    set buffer [get_full_name [dict get $buffers $inst]]
+    set error [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $goal}]
+    if {abs($error) > 8} {
+      set input [[ord::get_db_block] findInst $buffer]
+      set start [get_property [get_pins $buffer/A] arrival_max_rise]
+      set net [tree_net_near $root [[$inst findITerm clk] getBBox] [expr {$start - $error}]]
+      [$input findITerm A] disconnect
+      [$input findITerm A] connect $net
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set report [open $results/reports/5_cts.ram_clocks.rpt w]
+puts $report "register_mean_arrival_ss [format %.1f $register_arrival] goal [format %.1f $goal]"
+dict for {inst root} $ram_clock_nets {
+  puts $report "[$inst getName] arrival_ss [format %.1f [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]"
+}
+close $report
+
+# Constraints again with the tree built, so that port budgets follow the mean clock arrival
+read_constraints 1
+free_flow_ports
+estimate_parasitics -placement
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+connect_supplies
+
+report_clock_skew > $results/reports/5_cts.clock.rpt
+report_stage 5_cts
+report_wns -min >> $results/reports/5_cts.timing.rpt
+report_tns -min >> $results/reports/5_cts.timing.rpt
+save_stage 5_cts

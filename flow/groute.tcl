@@ -1,0 +1,49 @@
+# Global route: congestion, then timing repair on the routed estimates
+source $::env(FLOW_DIR)/common.tcl
+load_stage 5_cts {SS FF}
+read_constraints 1
+set_layout_rules
+free_flow_ports
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $results/reports/6_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# The routes follow the repaired placement; the congestion report then describes them
+global_route -start_incremental
+global_route -end_incremental
+file delete $results/reports/6_congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $results/reports/6_congestion.rpt
+check_placement
+connect_supplies
+write_global_route_segments $results/6_groute.segments
+
+report_stage 6_groute
+
+# Overflow by the congestion report: every entry tells its usage beyond capacity. The router
+# writes the report only where some edge is congested.
+set overflow 0
+if {[file exists $results/reports/6_congestion.rpt]} {
+  set channel [open $results/reports/6_congestion.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> excess]} {
+      incr overflow $excess
+    }
+  }
+  close $channel
+}
+set gate [open $results/reports/6_groute.gate w]
+puts $gate "overflow $overflow"
+puts $gate "wns [worst_slack -max]"
+close $gate
+puts "6_groute: overflow $overflow"
+report_wns -min >> $results/reports/6_groute.timing.rpt
+report_tns -min >> $results/reports/6_groute.timing.rpt
+save_stage 6_groute 1

@@ -1,0 +1,73 @@
+# Top settings, by stage of the flow
+
+# Libraries
+set vt_flavors {L SL}
+set queue_ram fakeram7_64x256
+set partition mrt_subtree
+
+# Floorplan
+set queue_roles {ingress_queue root_queue0 root_queue1}
+set west_partitions {u_subtree0 u_subtree1}
+set east_partitions {u_subtree2 u_subtree3}
+set edge_margin_x 0.864
+set edge_margin_y 0.96
+set partition_gap 4.128
+set spine_width 64.8
+set ingress_queue_drop 20.0
+set macro_halo 2.0
+set macro_pin_halo 3.0
+set partition_halo 3.0
+set tap_distance 25
+set north_pin_layer M5
+set north_pin_pitch_tracks 2
+set north_pins {in_valid in_data in_credit clk rst_n scan_en test_mode scan_in scan_out
+                reg_clk reg_rst_n csr_req csr_write csr_addr csr_wdata csr_ack csr_rdata}
+set egress_pin_layer M6
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set supply_pin_layer M9
+
+# Scan
+set scan_chains {
+  {16 clk scan_in[16] scan_out[16]}
+  {17 clk scan_in[17] scan_out[17]}
+  {18 clk scan_in[18] scan_out[18]}
+  {19 reg_clk scan_in[19] scan_out[19]}
+}
+set scan_enable scan_en
+set sync_first_stage {*_sync?stage1*}
+set scan_strip 5.4
+
+# Placement
+set flow_free_ports {scan_en}
+set place_density 0.6
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_slew 70
+set clock_max_skew 25
+# A0 repairs hold and slew toward B0's 10 ps hold uncertainty and 120 ps data slew,
+# so that B0's ECO stays within its cell budget
+set hold_margin 10
+set slew_margin 30
+set ram_clock_advance 50
+set ram_clock_buffer BUFx6f_ASAP7_75t_L
+set ram_clock_buffer_delay 50
+set ram_clock_wire_cost 0.5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_gate_wns -25
+# Overflow counts use beyond the tracks that the layer adjustments hold back, so a few
+# tracks of it still leave every edge within its real capacity
+set route_overflow_limit 10

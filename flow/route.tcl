@@ -1,0 +1,23 @@
+# Detailed route, only from a global route without overflow and with timing nearly met
+source $::env(FLOW_DIR)/common.tcl
+
+set channel [open $results/reports/6_groute.gate]
+set gate [read $channel]
+close $channel
+if {[dict get $gate overflow] > $route_overflow_limit} {
+  error "route: global route left an overflow of [dict get $gate overflow]"
+}
+if {[dict get $gate wns] < $route_gate_wns} {
+  error "route: setup misses by [dict get $gate wns] at global route, beyond $route_gate_wns"
+}
+
+load_stage 6_groute {SS FF}
+read_constraints 1
+set_layout_rules
+free_flow_ports
+
+detailed_route -output_drc $results/reports/7_route.drc -bottom_routing_layer M2 \
+  -top_routing_layer $top_routing_layer -verbose 1
+check_antennas -report_file $results/reports/7_antenna.rpt
+
+save_stage 7_route

@@ -1,0 +1,38 @@
+#!/bin/bash
+# Checks run on every landing; each step counts as one test
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 30 "$log"
+    fi
+    grep -E '^SIGNOFF|^(PASS|FAIL|OPEN|N/A) ' "$log" | sed 's/^/    /' || true
+}
+
+step lock signoff lock
+step function-mrt signoff run signoff/mrt.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mrt
+step function-mrt_subtree signoff run signoff/mrt_subtree.toml --only lock,design,bench --out build/ci/signoff-mrt_subtree
+step synth make synth
+step place-mrt_subtree make mrt_subtree-place
+step floorplan-check make check-floorplan-mrt_subtree
+step equivalence make eq-mrt_subtree EQ_NETLIST=build/mrt_subtree/pnr/4_place.v
+step early-mrt_subtree signoff run signoff/mrt_subtree.toml --early build/mrt_subtree/pnr/4_place.def --out build/ci/early-mrt_subtree
+step early-mrt signoff run signoff/mrt.toml --early build/mrt/synth/synth.v --out build/ci/early-mrt
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
