@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 include scripts/checks.mk
