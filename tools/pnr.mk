@@ -78,7 +78,7 @@ $(1)-groute: build/$(1)/pnr/6_groute.odb
 $(1)-route: build/$(1)/pnr/7_route.odb
 $(1)-finish: build/$(1)/pnr/8_finish.odb
 $(1)-gds: build/$(1)/final.gds
-$(1)-views: build/$(1)/pnr/$(1)_SS.lib build/$(1)/pnr/$(1)_FF.lib build/$(1)/pnr/$(1).lef
+$(1)-views: build/$(1)/pnr/$(1)_SS.lib build/$(1)/pnr/$(1)_TT.lib build/$(1)/pnr/$(1)_FF.lib build/$(1)/pnr/$(1).lef
 
 check-floorplan-$(1): build/$(1)/pnr/4_place.odb scripts/check_floorplan.tcl
 	LEVEL=$(1) DEF=build/$(1)/pnr/4_place.def BLOCK_LEFS="$(BLOCK_LEFS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
