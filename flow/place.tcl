@@ -11,6 +11,9 @@ report_stage 4_global_place
 
 source $flow_dir/scan_stitch.tcl
 
+# A buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
@@ -19,3 +22,4 @@ check_placement
 
 report_stage 4_place
 save_stage 4_place 1
+write_verilog $results/4_place.v
