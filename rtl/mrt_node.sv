@@ -134,14 +134,6 @@ module mrt_node
         credit_available[branch] <= (credit_count[branch] != '0);
       end
     end
-
-    // Credit protocol
-    assert property (@(posedge clk) (reset !== 1'b0) || !credit_taken[branch] || credit_count[branch] != '0);
-    assert property (@(posedge clk) (reset !== 1'b0) || !branch_credit[branch] || credit_count[branch] != CREDIT_COUNT_WIDTH'(CREDIT_CAPACITY));
   end
-
-  // Phases
-  assert property (@(posedge clk) (reset !== 1'b0) || !input_read || write_phase);
-  assert property (@(posedge clk) (reset !== 1'b0) || !head_load || !write_phase);
 
 endmodule

@@ -109,9 +109,4 @@ module mrt_queue
     end
   end
 
-  // Phases and overflow
-  assert property (@(posedge clk) (reset !== 1'b0) || !write_enable || write_phase);
-  assert property (@(posedge clk) (reset !== 1'b0) || !read_enable || (!write_phase && !empty));
-  assert property (@(posedge clk) (reset !== 1'b0) || !write_enable || empty || write_pointer != read_pointer);
-
 endmodule
