@@ -9,7 +9,8 @@ set partition mrt_subtree
 set queue_roles {ingress_queue root_queue0 root_queue1}
 set west_partitions {u_subtree0 u_subtree1}
 set east_partitions {u_subtree2 u_subtree3}
-set edge_margin_x 0.864
+# The west and east margins hold the egress port buffers, one per egress net
+set edge_margin_x 4.32
 set edge_margin_y 0.96
 set partition_gap 4.128
 set spine_width 64.8
@@ -46,6 +47,7 @@ set scan_strip 5.4
 
 # Placement
 set flow_free_ports {scan_en}
+set straight_ports {eg_*}
 set place_density 0.6
 
 # Clock tree

@@ -46,12 +46,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous at the pins, each into a two-stage synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop takes its scan input, so the resets reach no data pin that is used"
-
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
