@@ -10,7 +10,7 @@ set queue_roles {ingress_queue root_queue0 root_queue1}
 set west_partitions {u_subtree0 u_subtree1}
 set east_partitions {u_subtree2 u_subtree3}
 # The west and east margins hold the egress port buffers, one per egress net
-set edge_margin_x 4.32
+set edge_margin_x 8.64
 set edge_margin_y 0.96
 set partition_gap 4.128
 set spine_width 64.8
@@ -28,7 +28,8 @@ set egress_pin_layer M6
 # Power grid
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# The M6 offset puts one strap in the gap between the north and south partitions
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.88}
 set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}

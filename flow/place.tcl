@@ -31,7 +31,7 @@ foreach bterm $straight {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
     foreach pin [[$iterm getInst] getITerms] {
-      if {[$pin isSignal] && [$pin getNet] ne "NULL"} {
+      if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
         [$pin getNet] setDoNotTouch 1
       }
     }
