@@ -62,13 +62,16 @@ build/$(1)/pnr/$(1)_%.lib: build/$(1)/pnr/8_finish.odb flow/views.tcl
 
 build/$(1)/pnr/$(1).lef: build/$(1)/pnr/$(1)_SS.lib
 
+build/$(1)/pnr/8_finish.spef: build/$(1)/pnr/8_finish.odb flow/spef.tcl
+	$$(call pnr_run,$(1),spef,spef.tcl)
+
 build/$(1)/final.gds: build/$(1)/pnr/8_finish.odb flow/merge_gds.py $$(PNR_BLOCK_GDS_$(1))
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=build/$(1)/pnr/8_finish.def -rd out_gds=$$@ \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(PNR_BLOCK_GDS_$(1)))" \
 	  -rd block_lef_files="$(BLOCK_LEFS_$(1))" > build/$(1)/pnr/logs/gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/pnr/logs/gds.log; exit 1; }
 
-.PHONY: check-floorplan-$(1) $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-views $(1)-pictures
+.PHONY: check-floorplan-$(1) $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-spef $(1)-views $(1)-pictures
 $(1)-floorplan: build/$(1)/pnr/1_floorplan.odb
 $(1)-pdn: build/$(1)/pnr/2_pdn.odb
 $(1)-scan: build/$(1)/pnr/3_scan.odb
@@ -78,6 +81,7 @@ $(1)-groute: build/$(1)/pnr/6_groute.odb
 $(1)-route: build/$(1)/pnr/7_route.odb
 $(1)-finish: build/$(1)/pnr/8_finish.odb
 $(1)-gds: build/$(1)/final.gds
+$(1)-spef: build/$(1)/pnr/8_finish.spef
 $(1)-views: build/$(1)/pnr/$(1)_SS.lib build/$(1)/pnr/$(1)_TT.lib build/$(1)/pnr/$(1)_FF.lib build/$(1)/pnr/$(1).lef
 
 check-floorplan-$(1): build/$(1)/pnr/4_place.odb scripts/check_floorplan.tcl
