@@ -273,7 +273,11 @@ ingress registers and buffer near the north edge, then the root node, the two ro
 branch queues and the two second-level nodes at mid-height, next to the partitions'
 entry pins. Clocks, resets, ingress, credits, register port and scan pins are on the
 north edge. Egress groups 0 to 7 leave on the west edge and 8 to 15 on the east edge,
-numbered north to south. Channels between partitions are at most 10 um.
+numbered north to south. Channels between partitions are at most 10 um. Every top port
+has a buffer, and those of the egress ports stand in a margin of 8.64 um along the west
+and east edges, between the partitions' egress pins and the die edge. The margins' rails
+reach the spine's grid through one M6 strap in the gap between the north and south
+partitions, so M6 stays clear beside the partitions' egress pins.
 
 In the partition (R0 view) the west column holds the entry queue and the two third-level
 queues with their pins facing east, and the east column holds the four leaf queues with
@@ -298,8 +302,34 @@ Utilization is standard-cell area, taps included, over core area less macro area
 measured on the routed design, with a target of 56%. Scan flip-flops (SDFHx1 at
 0.365 um2 against 0.292 um2 for DFFHQNx1), the clock tree and repair buffers all count,
 so the outline is sized from the scan-inserted netlist with an allowance for the tree
-and repair. The seven macros take 7 x 33.25 x 46.8 = 10,892 um2. The outline and its
-derivation from the first synthesized netlist are recorded in the run records.
+and repair. The seven macros take 7 x 33.25 x 46.8 = 10,892 um2.
+
+The floorplan stage computes the outline from the netlist it reads. For the synthesized
+partition (15,975 cells) it found 2,879 um2 of cells, 455 um2 more for the 6,236 scan
+flip-flops, and 1,614 taps of 0.029 um2. With an allowance of 16% for the tree and
+repair, calibrated on the first routed runs, the cells to place come to about
+3,915 um2. At 56% over the core less macros, and with the core 194.4 um tall (the leaf
+queues' 187.2 um, halos and a whole number of 2.16 um steps, where rows and M4 tracks
+meet), the width is (3,915 / 0.56 + 10,892) / 194.4 = 92.0 um, rounded up to
+92.448 um on the 0.432 um grid. The routed partition measures 55.8%.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+   * - mrt_subtree (die = core)
+     - 92.448 x 194.4 um
+     - 17,972 um2
+   * - mrt
+     - 266.976 x 394.848 um
+     - 105,415 um2
+
+The top's width is two partitions, the 64.8 um spine (three macros and a logic channel)
+and a margin of 8.64 um on the west and east edges that holds the egress port buffers.
+Its height is two partitions, a 4.128 um gap between them and 0.96 um at the north and
+south edges.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ FLAT_BLOCK_SPEF ?= build/mrt_subtree/pnr/8_finish.spef
 FLAT_BLOCK_INSTANCES ?= u_subtree0 u_subtree1 u_subtree2 u_subtree3
 
 .PHONY: check-flat-timing
-check-flat-timing:
+check-flat-timing: $(FLAT_SPEF) $(FLAT_BLOCK_SPEF)
 	@mkdir -p build/checks/flat
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  TOP=mrt NETLISTS="$(FLAT_NETLISTS)" SPEF=$(FLAT_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \

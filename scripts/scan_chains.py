@@ -95,14 +95,14 @@ def successors(module, modules, net):
     while pending:
         net, parity = pending.pop()
         if net in module.output_bits and net.startswith("scan_out"):
-            found.append(("port", net, parity))
+            found.append(("port", net, parity, net))
         for master, name, pin in module.loads.get(net, []):
             if master == "port" and name.startswith("scan_out"):
-                found.append(("port", name, parity))
+                found.append(("port", name, parity, net))
             elif SCAN_FLOP.match(master) and pin == "SI":
-                found.append(("flop", name, parity))
+                found.append(("flop", name, parity, net))
             elif master in modules and pin.startswith("scan_in"):
-                found.append(("block", name, parity))
+                found.append(("block", name, parity, net))
             elif BUFFER.match(master) or INVERTER.match(master):
                 output = module.by_name[name][1]["Y"]
                 pending.append((output, parity ^ bool(INVERTER.match(master))))
@@ -118,9 +118,9 @@ def chain_from(module, modules, start, visited):
     while True:
         found = successors(module, modules, net)
         if len(found) != 1:
-            names = ", ".join(name for kind, name, parity in found) or "nothing"
+            names = ", ".join(name for kind, name, parity, reached in found) or "nothing"
             raise ValueError(f"{module.name}: net {net} after {length} flip-flops reaches {names}")
-        kind, name, parity = found[0]
+        kind, name, parity, reached = found[0]
         inversions += parity
         if kind == "port":
             return name, length, inversions, first, last
@@ -135,7 +135,7 @@ def chain_from(module, modules, start, visited):
             last = name
             net = pins["QN"]
         else:
-            scan_pin = next(pin for pin, value in pins.items() if value == net and pin.startswith("scan_in"))
+            scan_pin = next(pin for pin, value in pins.items() if value == reached and pin.startswith("scan_in"))
             inner = modules[master]
             port, inner_length, inner_inversions, _, _ = trace_module(inner, modules, scan_pin)
             length += inner_length
