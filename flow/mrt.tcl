@@ -9,8 +9,7 @@ set partition mrt_subtree
 set queue_roles {ingress_queue root_queue0 root_queue1}
 set west_partitions {u_subtree0 u_subtree1}
 set east_partitions {u_subtree2 u_subtree3}
-# The west and east margins hold the egress port buffers, one per egress net
-set edge_margin_x 8.64
+set edge_margin_x 0.864
 set edge_margin_y 0.96
 set partition_gap 4.128
 set spine_width 64.8
@@ -28,8 +27,7 @@ set egress_pin_layer M6
 # Power grid
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-# The M6 offset puts one strap in the gap between the north and south partitions
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.88}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
@@ -48,7 +46,6 @@ set scan_strip 5.4
 
 # Placement
 set flow_free_ports {scan_en}
-set straight_ports {eg_*}
 set place_density 0.6
 
 # Clock tree

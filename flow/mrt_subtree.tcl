@@ -39,7 +39,6 @@ set scan_strip 5.4
 
 # Placement
 set flow_free_ports {scan_en}
-set straight_ports {}
 set place_density 0.62
 
 # Clock tree

@@ -2,7 +2,6 @@
 # The partitions' M6 supply pins and the RAMs' M4 bars join it from M7 and M5.
 source $::env(FLOW_DIR)/common.tcl
 load_stage 1_floorplan SS
-set part_height [expr {double([[[ord::get_db] findMaster $partition] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -33,22 +32,16 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name queue_rams -macro -cells $queue_ram -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid queue_rams -layers {M4 M5}
 
-# The west and east margins hold the egress port buffers, and the egress wires leave the
-# partitions' M6 pins there. The grid keeps off M6 in the margins beside the partitions for as
-# long as pdngen runs, and reaches the margins' rails only through the M6 strap in the gap
-# between the north and south partitions, which joins the margins' M5 straps to the spine.
+# The egress wires cross the west and east margins on M6 straight from the partition pins to the
+# ports, so the grid keeps out of these margins on M6 for as long as pdngen runs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set margin [expr {round($edge_margin_x * $dbu)}]
-set gap_low [expr {round(($edge_margin_y + $part_height) * $dbu)}]
-set gap_high [expr {$gap_low + round($partition_gap * $dbu)}]
 set m6 [[$block getTech] findLayer M6]
-set keep_outs {}
-foreach {x_low x_high} [list [$die xMin] [expr {[$die xMin] + $margin}] [expr {[$die xMax] - $margin}] [$die xMax]] {
-  lappend keep_outs [odb::dbObstruction_create $block $m6 $x_low [$die yMin] $x_high $gap_low]
-  lappend keep_outs [odb::dbObstruction_create $block $m6 $x_low $gap_high $x_high [$die yMax]]
-}
+set keep_outs [list \
+  [odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [expr {[$die xMin] + $margin}] [$die yMax]] \
+  [odb::dbObstruction_create $block $m6 [expr {[$die xMax] - $margin}] [$die yMin] [$die xMax] [$die yMax]]]
 
 pdngen
 

@@ -12,32 +12,7 @@ report_stage 4_global_place
 source $flow_dir/scan_stitch.tcl
 
 # A buffer at every port, so that no port meets logic directly
-# Nets of the straight ports run from a partition pin to the die edge. They take their port
-# buffer in the margin between the two and are then kept from later repair, which would
-# otherwise pull them into the spine.
-set block [ord::get_db_block]
-set straight {}
-foreach bterm [$block getBTerms] {
-  foreach pattern $straight_ports {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend straight $bterm
-      [$bterm getNet] setDoNotTouch 0
-    }
-  }
-}
 buffer_ports -inputs -outputs
-foreach bterm $straight {
-  set net [$bterm getNet]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
-        [$pin getNet] setDoNotTouch 1
-      }
-    }
-    [$iterm getInst] setDoNotTouch 1
-  }
-}
 
 global_placement -incremental -density $place_density
 estimate_parasitics -placement
