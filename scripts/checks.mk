@@ -54,6 +54,11 @@ check-flat-timing: $(FLAT_SPEF) $(FLAT_BLOCK_SPEF)
 	  grep -E '^(FIGURE|PASS|FAIL|Error)' build/checks/flat/$$mode.$$corner.log || { echo "FAIL $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
 
+# Port buffers at the top, counting the partitions' own buffer at each of their pins
+.PHONY: check-port-buffers
+check-port-buffers:
+	cd scripts && python3 port_buffers.py --top mrt ../build/mrt/pnr/8_finish.v ../build/mrt_subtree/pnr/8_finish.v
+
 .PHONY: checks
 checks: check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt \
-	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing
+	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers
