@@ -125,10 +125,10 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
        cells, about a tenth of the real current, since the partitions are macros in the
        top database.
      - serious
-     - Sign-off draws each hardened partition's power from the partition's own sign-off
-       run at its supply pins. The top's run must show that power in its figures.
-     - The top's sign-off run (power and ir), checked once the partitions have a whole
-       run.
+     - No change was needed. Sign-off draws each hardened partition's power from the
+       partition's own sign-off run, at its supply pins.
+     - The top's sign-off run. Its IR analysis loads each mrt_subtree instance with
+       49.13 mW, the power of the partition's own sign-off run (S2).
    * - 15
      - An eg_credit pulse beyond the saturation count is seen only inside the leaf, and
        the partition has no output to report it, so the top's sticky flag can never be

@@ -274,10 +274,10 @@ branch queues and the two second-level nodes at mid-height, next to the partitio
 entry pins. Clocks, resets, ingress, credits, register port and scan pins are on the
 north edge. Egress groups 0 to 7 leave on the west edge and 8 to 15 on the east edge,
 numbered north to south. Channels between partitions are at most 10 um. Every top port
-has a buffer, and those of the egress ports stand in a margin of 8.64 um along the west
-and east edges, between the partitions' egress pins and the die edge. The margins' rails
-reach the spine's grid through one M6 strap in the gap between the north and south
-partitions, so M6 stays clear beside the partitions' egress pins.
+but the egress ports has a buffer in the top. The egress ports are wired straight to the
+partitions' egress pins, 0.864 um from the die edge, each of which has the partition's own
+port buffer behind it. Buffering them again in a margin of the top made that margin a
+supply island (22% static drop, run L7), and bought nothing.
 
 In the partition (R0 view) the west column holds the entry queue and the two third-level
 queues with their pins facing east, and the east column holds the four leaf queues with
@@ -323,13 +323,13 @@ meet), the width is (3,915 / 0.56 + 10,892) / 194.4 = 92.0 um, rounded up to
      - 92.448 x 194.4 um
      - 17,972 um2
    * - mrt
-     - 266.976 x 394.848 um
-     - 105,415 um2
+     - 251.424 x 394.848 um
+     - 99,274 um2
 
 The top's width is two partitions, the 64.8 um spine (three macros and a logic channel)
-and a margin of 8.64 um on the west and east edges that holds the egress port buffers.
-Its height is two partitions, a 4.128 um gap between them and 0.96 um at the north and
-south edges.
+and 0.864 um at the west and east edges. Its height is two partitions, a 4.128 um gap
+between them and 0.96 um at the north and south edges. The offsets keep the partitions'
+M4 and M6 pins on the top's tracks.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

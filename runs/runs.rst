@@ -1,0 +1,164 @@
+Runs
+====
+
+One row per layout or sign-off run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% OCV and 28 ps setup uncertainty. Flow figures come from the flow's own
+timing on extracted wires, sign-off figures from ``signoff run``. Figures on paths that
+touch an SRAM rest on its typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Cell area (um2)
+   * - L1, first layout of the real netlist
+     - before 8d5de33
+     - mrt_subtree
+     - global route
+     -
+     -
+     -
+     - 5,867
+     -
+     -
+     -
+   * - L2
+     - 8d5de33
+     - mrt_subtree
+     - GDS
+     - +162.5
+     - 0
+     - met
+     - 3
+     - 0
+     - 22,904
+     - 3,882.9
+   * - L3
+     - 8d5de33
+     - mrt
+     - GDS
+     - +30.9
+     - 0
+     - met
+     - 0
+     - 0
+     - 19,165
+     -
+   * - S1, sign-off of L2
+     - 8d5de33
+     - mrt_subtree
+     - sign-off
+     - +180.0
+     - 0
+     - +10.6
+     -
+     - 0
+     - 22,904
+     - 3,882.9
+   * - L4
+     - bace2ce
+     - mrt_subtree
+     - GDS
+     - +153.0
+     - 0
+     - met
+     - 10
+     - 0
+     - 23,775
+     -
+   * - L5
+     - bace2ce
+     - mrt
+     - GDS
+     - +32.1
+     - 0
+     - met
+     - 0
+     - 0
+     - 18,769
+     -
+   * - L6, egress buffers in a 4.32 um margin
+     - 0bb8238
+     - mrt
+     - global route
+     - -139.8
+     - -15,247
+     -
+     - 57,201
+     -
+     - 21,564
+     -
+   * - L7
+     - 748ea9a
+     - mrt
+     - GDS
+     - +28.2
+     - 0
+     - met
+     - 0
+     - 0
+     - 27,235
+     -
+   * - S2, sign-off of L4
+     - 748ea9a
+     - mrt_subtree
+     - sign-off, PASS
+     - +168.1
+     - 0
+     - +13.4
+     -
+     - 0
+     - 23,775
+     - 3,906.6
+   * - F1, flat timing of L4 and L7
+     - 748ea9a
+     - both
+     - flat timing
+     - +28.2
+     - 0
+     - +9.9 (FF)
+     -
+     -
+     -
+     -
+   * - L8, egress wired straight again
+     - 371c2f2
+     - mrt
+     - GDS
+     - +32.1
+     - 0
+     - met
+     - 0
+     - 0
+     - 18,769
+     -
+   * - F2, flat timing of L4 and L8
+     - 371c2f2
+     - both
+     - flat timing
+     - +32.1
+     - 0
+     - +10.3 (FF)
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+* ``synthesis_cell_count.rst``: cell counts of both levels and the egress buffer depth.
+* ``partition_first_layout.rst``: congestion and IR drop on the first partition layout.
+* ``partition_signoff_1.rst``: the first whole sign-off of the partition.
+* ``mutants_1.rst``: the bench's first mutation run and the tests it called for.
+* ``top_port_buffers.rst``: buffering the top's egress ports.
+* ``signoff_2.rst``: the whole sign-off of both levels.
