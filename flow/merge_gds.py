@@ -41,7 +41,14 @@ for path in sources:
         target.copy_tree(cell)
         drawn.add(cell.name)
 
-# The queue RAM has no drawn layout in the kit and keeps its abstract; every other cell must have one
+# The queue RAM has no drawn layout in the kit. Its cell stays empty, for the memory's own GDS at
+# assembly, rather than keep the LEF abstract's shapes: its M4 supply bars, 96 nm tall, break the
+# deck's width rule M4.W.3 in every instance.
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram") and cell.name not in drawn:
+        cell.clear()
+
+# Every other cell must have a drawn layout
 macros = set()
 for path in lefs:
     with open(path) as lef:

@@ -17,7 +17,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Queue RAMs: their M4 supply bars span the macro, so every M5 strap above lands on them
 define_pdn_grid -name queue_rams -macro -cells $queue_ram -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid queue_rams -layers {M4 M5}
+# One of the kit's single-cut vias at each crossing keeps the M4 landing 24 nm tall. A via array
+# over the bars' full 96 nm height breaks the deck's M4.W.3, which bars even multiples of 24 nm.
+add_pdn_connect -grid queue_rams -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 1
 
 pdngen
 

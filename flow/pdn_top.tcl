@@ -30,7 +30,9 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Queue RAMs: the spine's M5 straps land on their M4 supply bars
 define_pdn_grid -name queue_rams -macro -cells $queue_ram -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid queue_rams -layers {M4 M5}
+# One of the kit's single-cut vias at each crossing keeps the M4 landing 24 nm tall. A via array
+# over the bars' full 96 nm height breaks the deck's M4.W.3, which bars even multiples of 24 nm.
+add_pdn_connect -grid queue_rams -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 1
 
 # The egress wires cross the west and east margins on M6 straight from the partition pins to the
 # ports, so the grid keeps out of these margins on M6 for as long as pdngen runs
