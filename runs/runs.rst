@@ -152,6 +152,28 @@ touch an SRAM rest on its typical-only model and are estimates.
      -
      -
      -
+   * - L9, SRAM supply vias in one cut
+     - 9e3eba2
+     - mrt_subtree
+     - GDS
+     - +153.0
+     - 0
+     - met
+     - 10
+     - 0
+     - 23,775
+     -
+   * - L10
+     - 9e3eba2
+     - mrt
+     - GDS
+     - +34.2
+     - 0
+     - met
+     - 1
+     - 0
+     - 18,764
+     -
 
 Records
 -------
