@@ -174,6 +174,17 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 18,764
      -
+   * - S3, sign-off of L9
+     - 9e3eba2
+     - mrt_subtree
+     - sign-off, PASS
+     - +168.1
+     - 0
+     - +13.4
+     -
+     - 0
+     - 23,775
+     - 3,906.6
 
 Records
 -------
