@@ -185,6 +185,17 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 23,775
      - 3,906.6
+   * - S4, sign-off of L10
+     - 9e3eba2
+     - mrt
+     - sign-off, OPEN (one tool row)
+     - +40.8
+     - 0
+     - +13.1
+     -
+     - 0
+     - 18,764
+     - 2,244.9
 
 Records
 -------
