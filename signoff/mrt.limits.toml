@@ -85,3 +85,8 @@ max = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 31
+
+# Outline of four partitions, the spine and the channels, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 99275

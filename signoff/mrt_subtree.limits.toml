@@ -27,3 +27,8 @@ macro_mw = { fakeram7_64x256 = 3.0 }
 
 [routing]
 top_layer = "M6"
+
+# Outline at 56% standard-cell utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 17972
