@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it. Each row gives the failing case, its severity, what was done
 and the bench run or flow run that covers it. Rows 14 to 16 came from a second reading of
-the plan. Bench runs are named by their plusargs (``test=NAME``).
+the plan, and rows 17 to 21 from the review of the changed top floorplan, in which every
+egress port gets a buffer in a column along the die edge. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,45 @@ the plan. Bench runs are named by their plusargs (``test=NAME``).
        for the link partners.
      - Bench ``test=short_reset``: rst_n low for one cycle and for 16 cycles in
        mid-traffic.
+   * - 17
+     - Egress output at SS: 943 - 28 - 470 leaves 445 ps at the die pin, of which the
+       partition takes 400, so the port buffer and its wires get 45 ps. BUFx4f into 10 fF
+       takes 48.7 ps at 40 ps input slew (51.1 ps with 5% OCV), a miss of about 7 ps,
+       and the plan's "about 30 ps" was the typical corner's figure.
+     - serious
+     - The port buffer is BUFx6f, which takes 34 ps at 40 ps input slew (35 ps with OCV)
+       by the SS tables, and the plan gives that derivation.
+     - The top's sign-off timing on run L11 (egress ports within their budgets) and flat
+       timing at SS.
+   * - 18
+     - The B0 cell budget of "about 840 in a partition" is 3% of the requirements'
+       estimate of 28,000 cells, while the routed partition has 23,775 (713), and the
+       top's 390 leaves out the columns' 5,000 fixed cells.
+     - moderate
+     - The plan takes 3% of the routed cells of each level, taps included, and the B0
+       ECO record counts its changes against that figure.
+     - The B0 ECO record of each level.
+   * - 19
+     - Column M6 straps placed every 2.7 um from a fixed origin drift against the
+       partition's egress pins, which follow its own M6 strap pitch, and after three
+       periods come within 0.060 um of a pin, under the 0.072 um spacing of a wide M6
+       strap.
+     - moderate
+     - The column's M6 straps take the heights of the partition's own M6 supply pins,
+       read from its abstract, so their spacing to the egress pins is the partition's.
+     - Router DRC and sign-off DRC of run L11.
+   * - 20
+     - The partition width derivation gives 91.99 um, which rounds up to 92.016 um on
+       the 0.432 um grid, not the 92.448 um that the partition has.
+     - minor
+     - The derivation left out its second pass, which adds the taps of the wider core
+       (47 um2) and gives 92.42 um, rounded up to 92.448 um. The plan now shows it.
+     - Floorplan report of the partition (1_floorplan.rpt).
+   * - 21
+     - The plan says every crossing between the levels is registered on both sides, but
+       the egress links pass from a partition register through the top's buffer to the
+       pin, so their budgets depend on how the top's port delays refer to the clock.
+     - minor
+     - The plan names the exception. The top's egress budgets count from the mean clock
+       arrival at the partition's registers, as sign-off measures port budgets.
+     - The top's sign-off timing (port budgets) on run L11.

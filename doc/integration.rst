@@ -36,6 +36,8 @@ Pins and views
 
 The ingress link, credits, register port, clocks, resets and scan pins are on the north
 edge of ``mrt``. Egress groups 0 to 7 are on the west edge and 8 to 15 on the east edge,
-numbered north to south. The hand-off views (GDS, LEF, Liberty for each corner, netlist,
+numbered north to south. Every port has a buffer (BUFx4f) in the top. The egress ports'
+buffers stand in a 1.296 um column of rows along the west and east die edges, each within
+a row of its pin, so a port's load at chip level sees the top's own buffer. The hand-off views (GDS, LEF, Liberty for each corner, netlist,
 SPEF and SDC) are built by ``make views``. Port budgets count from the mean clock arrival
 at the design's registers, not from the clk pin.

@@ -274,10 +274,10 @@ branch queues and the two second-level nodes at mid-height, next to the partitio
 entry pins. Clocks, resets, ingress, credits, register port and scan pins are on the
 north edge. Egress groups 0 to 7 leave on the west edge and 8 to 15 on the east edge,
 numbered north to south. Channels between partitions are at most 10 um. Every top port
-but the egress ports has a buffer in the top. The egress ports are wired straight to the
-partitions' egress pins, 0.864 um from the die edge, each of which has the partition's own
-port buffer behind it. Buffering them again in a margin of the top made that margin a
-supply island (22% static drop, run L7), and bought nothing.
+has a buffer in the top, because chip integration times and assembles the block by the
+top's own views. The egress ports' buffers stand in a column of rows along the west and
+east die edges, between each partition's outer edge and the die edge, one buffer per
+row next to its partition pin and its port (see Port buffer columns below).
 
 In the partition (R0 view) the west column holds the entry queue and the two third-level
 queues with their pins facing east, and the east column holds the four leaf queues with
@@ -305,13 +305,14 @@ so the outline is sized from the scan-inserted netlist with an allowance for the
 and repair. The seven macros take 7 x 33.25 x 46.8 = 10,892 um2.
 
 The floorplan stage computes the outline from the netlist it reads. For the synthesized
-partition (15,975 cells) it found 2,879 um2 of cells, 455 um2 more for the 6,236 scan
-flip-flops, and 1,614 taps of 0.029 um2. With an allowance of 16% for the tree and
-repair, calibrated on the first routed runs, the cells to place come to about
-3,915 um2. At 56% over the core less macros, and with the core 194.4 um tall (the leaf
-queues' 187.2 um, halos and a whole number of 2.16 um steps, where rows and M4 tracks
-meet), the width is (3,915 / 0.56 + 10,892) / 194.4 = 92.0 um, rounded up to
-92.448 um on the 0.432 um grid. The routed partition measures 55.8%.
+partition (15,975 cells) it found 2,879 um2 of cells and 455 um2 more for the 6,236 scan
+flip-flops. With an allowance of 16% for the tree and repair, calibrated on the first
+routed runs, the cells to place come to about 3,915 um2. With the core 194.4 um tall
+(the leaf queues' 187.2 um, halos and a whole number of 2.16 um steps, where rows and M4
+tracks meet), a first pass gives (3,915 / 0.56 + 10,892) / 194.4 = 92.0 um. The taps of
+that core (1,614 of 0.029 um2, 47 um2) are then added, which gives
+(3,962 / 0.56 + 10,892) / 194.4 = 92.42 um, rounded up to 92.448 um on the 0.432 um
+grid. The routed partition measures 55.8%.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -326,10 +327,66 @@ meet), the width is (3,915 / 0.56 + 10,892) / 194.4 = 92.0 um, rounded up to
      - 251.424 x 394.848 um
      - 99,274 um2
 
-The top's width is two partitions, the 64.8 um spine (three macros and a logic channel)
-and 0.864 um at the west and east edges. Its height is two partitions, a 4.128 um gap
-between them and 0.96 um at the north and south edges. The offsets keep the partitions'
-M4 and M6 pins on the top's tracks.
+The top's width is two partitions, the 63.936 um spine (three macros and a logic channel)
+and a 1.296 um port buffer column at the west and east edges. Its height is two
+partitions, a 4.128 um gap between them and 0.96 um at the north and south edges. The
+offsets keep the partitions' M4 and M6 pins on the top's tracks. The columns' width was
+taken from the spine, which runs at about 11% standard-cell utilization, so the die keeps
+the outline frozen with the RTL (251.424 x 394.848 um).
+
+Port buffer columns
+~~~~~~~~~~~~~~~~~~~
+
+Each partition has 520 egress pins on its outer edge (four groups of 128 data bits, a
+valid and a credit), all on M6. They come in runs of about eight pins at a 0.256 um pitch,
+with a gap of about 1 um every 2.7 um where the partition's own M6 supply straps reach
+its edge. A column of rows runs along each die edge for the die's full height, 1,460 rows
+of 0.27 um. A partition's edge spans 720 of them, so its 520 buffers take 72% of the
+rows and each row holds at most one buffer. A row holds a tap at the die edge and one
+buffer (BUFx6f, 0.54 um) at its other end, and stops 0.108 um short of the partition,
+whose obstructions begin on M1 at its edge. The 0.108 um tap is within the 30 um tap
+distance of every cell of the row.
+
+The buffers are placed by script before global placement, port by port in leaf order
+(partition, group, bit), each in the free row nearest to its partition pin, and then
+fixed, together with their nets, so that no later step moves, resizes or rebuffers them.
+With eight pins for every ten rows, no buffer lies more than about one row from its pin.
+A placement blockage over each column keeps every other cell out of it, and the
+floorplan check fails on any cell there but a tap or a port buffer.
+
+The column's supply is a small grid of its own, joined to the top's mesh:
+
+.. list-table:: Column supply
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joins
+   * - M1, M2
+     - Row rails, 0.018 um
+     - M5 at every row
+   * - M5
+     - One VDD and one VSS strap, 0.12 um, over the rows for the full height
+     - M2 rails and M6 straps
+   * - M6
+     - One VDD and one VSS strap, 0.288 um, across the column at the height of each of
+       the partition's own M6 supply pins (every 2.7 um), read from its abstract
+     - M5 and M7
+   * - M7
+     - One VDD and one VSS strap, 0.288 um, over the column for the full height
+     - M6 straps and every M8 strap that crosses the column
+   * - M8, M9
+     - The top's mesh, 1.6 um straps at a 21.6 um pitch
+     - M7
+
+The M6 straps take the partition's own supply pin heights, in the gaps between pin runs,
+so no egress pin track is taken and their spacing to the egress pins is the partition's.
+Each VDD and VSS strap on M5 is joined upward every 2.7 um, and M7 meets a strap of each
+net every 21.6 um. The first attempt at such buffers (run L7) fed 195 um of 0.12 um M5
+from one end and dropped 22%. For a current spread evenly along a strap, the drop grows
+with the square of the length between feeds, so feeds every 2.7 um on M5 bring that
+strap's share to well under 0.01%, and the M7 strap, fed every 21.6 um, to about 0.1%.
+The columns add 2,080 port buffers and 2,920 taps to the top, about 330 um2 of cells.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -337,9 +394,11 @@ Partition port budgets
 Budgets count from the mean clock arrival at a level's registers, and the top's tree is
 balanced to the insertion delay in the partitions' timing views, so the two sides of a
 crossing see little skew. Every crossing between the top and a partition is registered
-on both sides. The period less the 28 ps setup uncertainty is split between the two
-sides of each crossing, and the egress links keep the top's budgets plus the short top
-wire from the partition's pin to the die edge.
+on both sides, except the egress links, which pass from a partition register through the
+top's port buffer to the die edge, and whose top budgets count from the mean clock
+arrival at the partition's registers, as sign-off measures them. The period less the 28 ps setup uncertainty is split between the two
+sides of each crossing, and the egress links keep the top's budgets plus the top's port
+buffer in the column and its short wires.
 
 .. list-table:: Partition budgets (func)
    :header-rows: 1
@@ -365,8 +424,9 @@ wire from the partition's pin to the die edge.
      - in
      - 470 ps
      - 445 ps
-     - The top's 425 ps plus 45 ps for the top's port buffer (BUFx2 into 10 fF, about
-       40 ps at SS) and its short wire to the die edge.
+     - The top's 425 ps plus 45 ps for the top's port buffer in the column and its short
+       wires. BUFx6f takes 34 ps at SS into 10 fF with a 40 ps input slew (35 ps with
+       5% OCV) by the kit's tables.
    * - up_credit, stat_*
      - out
      - 470 ps
@@ -405,8 +465,9 @@ Repair margins toward B0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data slew limit from
-160 ps to 120 ps, and its ECO may touch at most 3% of the cells of a level (about 840 in a
-partition and 390 in the top). The SRAM's typical view asks 50 ps of hold on every input,
+160 ps to 120 ps, and its ECO may touch at most 3% of the routed cells of a level, taps
+included (713 of the partition's 23,775 in run L9, and about 730 of the top's 24,400
+with the port buffer columns, whose 5,000 cells are fixed). The SRAM's typical view asks 50 ps of hold on every input,
 and a partition has 1,848 SRAM input pins, so a repair that leaves only the A0 margin
 there could need more than 1,100 changes for B0. The A0 flow therefore repairs hold with
 a margin of 10 ps beyond A0's uncertainty, which already covers B0's, and repairs slew

@@ -9,10 +9,11 @@ set partition mrt_subtree
 set queue_roles {ingress_queue root_queue0 root_queue1}
 set west_partitions {u_subtree0 u_subtree1}
 set east_partitions {u_subtree2 u_subtree3}
-set edge_margin_x 0.864
+set column_width 1.296
+set column_row_gap 0.108
 set edge_margin_y 0.96
 set partition_gap 4.128
-set spine_width 64.8
+set spine_width 63.936
 set ingress_queue_drop 20.0
 set macro_halo 2.0
 set macro_pin_halo 3.0
@@ -23,6 +24,8 @@ set north_pin_pitch_tracks 2
 set north_pins {in_valid in_data in_credit clk rst_n scan_en test_mode scan_in scan_out
                 reg_clk reg_rst_n csr_req csr_write csr_addr csr_wdata csr_ack csr_rdata}
 set egress_pin_layer M6
+set port_buffer_cell BUFx6f_ASAP7_75t_L
+set column_tap_cell TAPCELL_ASAP7_75t_L
 
 # Power grid
 set rail_width 0.018
@@ -32,6 +35,9 @@ set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set supply_pin_layer M9
+set column_m7_width 0.288
+set column_m7_offsets {VDD 0.2 VSS 0.744}
+set column_strap_gap 0.1
 
 # Scan
 set scan_chains {

@@ -17,6 +17,8 @@ if {$level eq "mrt_subtree"} {
 } else {
   set required_top_layer M7
   set required_channel 10.0
+  set required_column 1.296
+  set port_buffer_offset_max 1.0
   set partition_places {u_subtree0 {MY west north} u_subtree1 {MY west south} u_subtree2 {R0 east north}
                         u_subtree3 {R0 east south}}
   set north_ports {clk reg_clk rst_n reg_rst_n in_valid in_data in_credit csr_req csr_write csr_addr csr_wdata
@@ -309,6 +311,7 @@ if {$level eq "mrt_subtree"} {
     }
   }
   set previous_low {}
+  set column_buffers 0
   for {set group 0} {$group < 16} {incr group} {
     set side [expr {$group < 8 ? "west" : "east"}]
     set names [list "eg_valid\[$group\]" "eg_credit\[$group\]"]
@@ -328,13 +331,41 @@ if {$level eq "mrt_subtree"} {
         fail "$name is not on the $side edge on $egress_pin_layer"
       }
       set partition_y ""
+      set buffer ""
       foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set partition_y [centre_y [$iterm getBBox]]
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq ""} {
+        fail "$name has no $port_buffer_cell in the top"
+        continue
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          foreach far [[$iterm getNet] getITerms] {
+            if {[[[$far getInst] getMaster] isBlock]} {
+              set partition_y [centre_y [$far getBBox]]
+            }
+          }
         }
       }
       if {$partition_y ne [centre_y $box]} {
         fail "$name does not meet its partition pin"
+      }
+
+      # Its buffer in the column, fixed, beside the partition pin
+      set cell [$buffer getBBox]
+      set column_low [expr {$side eq "west" ? [$die xMin] : [$die xMax] - round($required_column * $dbu)}]
+      set column_high [expr {$column_low + round($required_column * $dbu)}]
+      if {[$cell xMin] < $column_low || [$cell xMax] > $column_high} {
+        fail "the buffer of $name lies outside the $side column"
+      } elseif {[$buffer getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "the buffer of $name is not fixed"
+      } elseif {abs([centre_y $cell] - $partition_y) > round($port_buffer_offset_max * $dbu)} {
+        fail "the buffer of $name lies [format %.2f [um [expr {abs([centre_y $cell] - $partition_y)}]]] um from its partition pin"
+      } else {
+        incr column_buffers
       }
       set low [expr {min($low, [$box yMin])}]
       set high [expr {max($high, [$box yMax])}]
@@ -346,6 +377,33 @@ if {$level eq "mrt_subtree"} {
   }
   if {$failures == $failures_before} {
     pass "north pins on the north edge, egress groups 0..7 west and 8..15 east, north to south"
+    pass "$column_buffers egress port buffers fixed in their columns within $port_buffer_offset_max um of their partition pins"
+  }
+
+  # Columns: as wide as set, holding only taps and port buffers
+  set failures_before $failures
+  foreach {name side} {u_subtree0 west u_subtree2 east} {
+    set box [[$block findInst $name] getBBox]
+    set width [um [expr {$side eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]]
+    if {abs($width - $required_column) > 0.001} {
+      fail "the $side column is [format %.3f $width] um wide, expected $required_column"
+    }
+  }
+  set strangers 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    set in_column [expr {[$cell xMin] < [$die xMin] + round($required_column * $dbu)
+                         || [$cell xMax] > [$die xMax] - round($required_column * $dbu)}]
+    if {$in_column && ![[$inst getMaster] isFiller]
+        && [[$inst getMaster] getName] ni [list $port_buffer_cell $column_tap_cell]} {
+      incr strangers
+      if {$strangers <= 5} {
+        fail "[$inst getName] ([[$inst getMaster] getName]) lies in a port buffer column"
+      }
+    }
+  }
+  if {$failures == $failures_before} {
+    pass "port buffer columns of $required_column um with taps and port buffers only"
   }
 }
 
@@ -358,8 +416,9 @@ foreach macro $blocks {
     set west [expr {$pin_side eq "west" ? $macro_pin_halo : $macro_halo}]
     set east [expr {$pin_side eq "east" ? $macro_pin_halo : $macro_halo}]
   } else {
-    set west $partition_halo
-    set east $partition_halo
+    # A partition's outer edge faces its port buffer column
+    set west [expr {[$macro getOrient] eq "MY" ? 0 : $partition_halo}]
+    set east [expr {[$macro getOrient] eq "MY" ? $partition_halo : 0}]
   }
   set x_low [expr {[$box xMin] - round($west * $dbu)}]
   set x_high [expr {[$box xMax] + round($east * $dbu)}]
