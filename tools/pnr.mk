@@ -89,10 +89,10 @@ check-floorplan-$(1): build/$(1)/pnr/4_place.odb scripts/check_floorplan.tcl
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/$(1)/pnr/logs/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep -E '^(ok|FAIL|check_floorplan)' build/$(1)/pnr/logs/check_floorplan.log; exit $$$$status
 
-$(1)-pictures: build/$(1)/pnr/6_groute.odb flow/pictures.tcl flow/congestion_map.py
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS=$(abspath build/$(1)/pnr) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" PICTURE=$(abspath runs/$(1)_placement.png) \
-	  $(OPENROAD) -no_init -exit flow/pictures.tcl > build/$(1)/pnr/logs/pictures.log 2>&1 \
+$(1)-pictures: build/$(1)/pnr/6_groute.odb flow/placement_map.py flow/congestion_map.py
+	$(KLAYOUT) -zz -r flow/placement_map.py -rd in_def=build/$(1)/pnr/4_place.def \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BLOCK_LEFS_$(1))" \
+	  -rd out_png=runs/$(1)_placement.png > build/$(1)/pnr/logs/pictures.log 2>&1 \
 	  || { tail -n 20 build/$(1)/pnr/logs/pictures.log; exit 1; }
 	convert runs/$(1)_placement.png -colors 16 runs/$(1)_placement.png
 	$(KLAYOUT) -zz -r flow/congestion_map.py -rd segments=build/$(1)/pnr/6_groute.segments \
