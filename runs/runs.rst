@@ -204,5 +204,6 @@ Records
 * ``partition_first_layout.rst``: congestion and IR drop on the first partition layout.
 * ``partition_signoff_1.rst``: the first whole sign-off of the partition.
 * ``mutants_1.rst``: the bench's first mutation run and the tests it called for.
+* ``bench_assertions.rst``: the node and queue assertions, bound from the bench, and their faults.
 * ``top_port_buffers.rst``: buffering the top's egress ports.
 * ``signoff_2.rst``: the whole sign-off of both levels.

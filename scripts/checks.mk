@@ -61,4 +61,59 @@ check-port-buffers:
 
 .PHONY: checks
 checks: check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt \
-	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers
+	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers \
+	check-assertions check-faults
+
+# Node and queue assertions, bound into the RTL beside the bench. Sign-off's own bench may not reach
+# inside the design, so these runs are the project's: every run of both levels' benches on the RTL.
+ASSERTION_FOLDER := $(CHECKS)/assertions
+BENCH_TOP := $(shell jq -r '.bench.top' design.json)
+BENCH_SOURCES := $(shell jq -r '.files[], .bench.files[]' design.json)
+ASSERTION_SOURCES := $(BENCH_SOURCES) tb/mrt_node_checker.sv tb/mrt_queue_checker.sv tb/mrt_assertions.sv
+PERIOD_ARGUMENT := +period_ns=$(shell jq -r '.clocks[0].period_ns' design.json)
+
+# Run the bench with the assertions on a file list: $(call assertion_run,FOLDER,PLUSARGS)
+define assertion_run
+mkdir -p $1 && cp $(ASSERTION_FOLDER)/files.f $1/ && $(call sim_bench,$1,$(BENCH_TOP),$2 $(PERIOD_ARGUMENT))
+endef
+
+.PHONY: check-assertions
+check-assertions: $(CELL_MODELS)
+	@rm -rf $(ASSERTION_FOLDER)/runs && mkdir -p $(ASSERTION_FOLDER)/runs
+	realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) $(ASSERTION_SOURCES) > $(ASSERTION_FOLDER)/files.f
+	@status=0; \
+	jq -r '.bench.plusargs[]' design.json designs/mrt_subtree.json | sort -u > $(ASSERTION_FOLDER)/runs/plusargs.txt; \
+	while read -r plusargs; do \
+	  folder=$(ASSERTION_FOLDER)/runs/$$(echo $$plusargs | tr -d '+' | tr ' =' ',='); \
+	  $(call assertion_run,$$folder,$$plusargs); \
+	  if [ "$$(cat $$folder/sim.status)" = 0 ] && tail -n 1 $$folder/sim.log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs: exit $$(cat $$folder/sim.status)"; grep -E '_checker\.sv' $$folder/sim.log | head -n 5; status=1; \
+	  fi; \
+	done < $(ASSERTION_FOLDER)/runs/plusargs.txt; exit $$status
+
+# Each deliberate fault in tests/cases, patched into a copy of the RTL, must make the run fail with the
+# assertion that its patch names
+FAULT_PATCHES := $(wildcard tests/cases/fault_*.patch)
+FAULT_RUN := +test=short_reset +seed=8
+
+.PHONY: check-faults
+check-faults: $(FAULT_PATCHES:tests/cases/fault_%.patch=check-fault-%)
+
+check-fault-%: tests/cases/fault_%.patch $(CELL_MODELS)
+	@rm -rf $(ASSERTION_FOLDER)/faults/$* && mkdir -p $(ASSERTION_FOLDER)/faults/$*
+	cp -r rtl $(ASSERTION_FOLDER)/faults/$*/
+	patch -s -p1 -d $(ASSERTION_FOLDER)/faults/$* < $<
+	echo $(ASSERTION_SOURCES) | tr ' ' '\n' | sed 's|^rtl/|$(ASSERTION_FOLDER)/faults/$*/rtl/|' \
+	  | xargs realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) > $(ASSERTION_FOLDER)/faults/$*/files.f
+	$(call sim_bench,$(ASSERTION_FOLDER)/faults/$*,$(BENCH_TOP),$(FAULT_RUN) $(PERIOD_ARGUMENT))
+	@folder=$(ASSERTION_FOLDER)/faults/$*; status=$$(cat $$folder/sim.status); \
+	  expected="$$(sed -n 's/^Expected assertion: //p' $<)"; \
+	  test -n "$$expected" || { echo "FAIL $*: the patch names no assertion"; exit 1; }; \
+	  if [ "$$status" != 0 ] && [ "$$status" != 124 ] && grep -qF "$$expected" $$folder/sim.log; then \
+	    echo "PASS $*: $$expected"; \
+	  else \
+	    echo "FAIL $*: exit $$status without '$$expected'"; tail -n 5 $$folder/sim.log; exit 1; \
+	  fi; \
+	  grep -oE '_checker\.sv:[0-9]+: .*' $$folder/sim.log | cut -d' ' -f2- | sort | uniq -c

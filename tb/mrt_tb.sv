@@ -50,6 +50,10 @@ module mrt_tb;
     .scan_out(scan_out)
   );
 
+  // Armed when the first core reset is released, for the node and queue assertions that the
+  // simulator's assertion runs bind into the RTL. Before that reset the registers may hold anything.
+  bit assertions_enabled = 0;
+
   // Edges of the core reset, counted from the first edge that samples rst_n high
   localparam int TOP_OUT_OF_RESET = 18;
   localparam int PARTITION_OUT_OF_RESET = 19;
@@ -225,6 +229,7 @@ module mrt_tb;
     end else if (core_started && core_in_reset) begin
       core_in_reset = 0;
       release_edge = cycle;
+      assertions_enabled = 1;
     end
   endfunction
 

@@ -45,3 +45,11 @@ check-reset-mrt_subtree check-reset-mrt: check-reset-%: $(CELL_MODELS)
 	$(call sim_run,$(CHECKS)/reset_$*_rtl,reset_check_$*,RESET PASS)
 	realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) $(SYNTH_NETLISTS_$*) scripts/reset_check_$*.sv > $(CHECKS)/reset_$*_synth/files.f
 	$(call sim_run,$(CHECKS)/reset_$*_synth,reset_check_$*,RESET PASS)
+
+# Run the testbench from a file list and plusargs, keeping its exit status beside the log:
+# $(call sim_bench,FOLDER,TOP,PLUSARGS)
+SIM_THREADS ?= 4
+
+define sim_bench
+(cd $1 && timeout $(SIM_TIMEOUT) $(SIM) sim -f files.f --top $2 --threads $(SIM_THREADS) $3 > sim.log 2>&1; echo $$? > sim.status)
+endef
