@@ -75,13 +75,20 @@ dict for {role inst} $rams {
   $inst setPlacementStatus FIRM
 }
 
-# The leaf queues' pin face carries both the leaf queue writes and the leaf units' reads, so global
-# placement keeps a band beyond its halo clear as well
-foreach leaf {0 1 2 3} {
-  set box [[dict get $rams leaf_queue$leaf] getBBox]
-  set face [expr {double([$box xMin]) / $dbu - $macro_pin_halo}]
-  create_blockage -region [list [expr {$face - $leaf_face_band}] [expr {double([$box yMin]) / $dbu}] \
-    $face [expr {double([$box yMax]) / $dbu}]] -soft
+# Each queue's pin face carries both its writes and the reads of the unit behind it, so global
+# placement keeps a band beyond its halo clear as well. On the west column the band also covers
+# the first M5 strap past the halo, whose vias leave the fewest vertical tracks.
+dict for {role ram} $rams {
+  set box [$ram getBBox]
+  if {[$ram getOrient] eq "MY"} {
+    set face [expr {double([$box xMax]) / $dbu + $macro_pin_halo}]
+    set band [list $face [expr {$face + $pin_face_band}]]
+  } else {
+    set face [expr {double([$box xMin]) / $dbu - $macro_pin_halo}]
+    set band [list [expr {$face - $pin_face_band}] $face]
+  }
+  create_blockage -region [list [lindex $band 0] [expr {double([$box yMin]) / $dbu}] \
+    [lindex $band 1] [expr {double([$box yMax]) / $dbu}]] -soft
 }
 
 # West pins, in a block centred on the edge as far as the gap allows

@@ -17,8 +17,6 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # The routes follow the repaired placement; the congestion report then describes them
-global_route -start_incremental
-global_route -end_incremental
 file delete $results/reports/6_congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $results/reports/6_congestion.rpt
 check_placement

@@ -53,6 +53,7 @@ set scan_strip 5.4
 # Placement
 set flow_free_ports {scan_en}
 set place_density 0.6
+set place_with_layer_adjustments 0
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -74,6 +75,4 @@ set clock_layers M4-M7
 set top_routing_layer M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set route_gate_wns -25
-# Overflow counts use beyond the tracks that the layer adjustments hold back, so a few
-# tracks of it still leave every edge within its real capacity
-set route_overflow_limit 10
+set route_overflow_limit 0

@@ -10,7 +10,7 @@ set growth_allowance 0.16
 set core_height_min 194.0
 set macro_halo 2.0
 set macro_pin_halo 3.0
-set leaf_face_band 1.0
+set pin_face_band 1.0
 set queue_roles {entry_queue level3_queue0 level3_queue1 leaf_queue0 leaf_queue1 leaf_queue2 leaf_queue3}
 set tap_distance 25
 set west_pin_layer M4
@@ -22,7 +22,7 @@ set egress_free_tracks_min 200
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
 set supply_pin_layer M6
 
@@ -40,6 +40,7 @@ set scan_strip 5.4
 # Placement
 set flow_free_ports {scan_en}
 set place_density 0.62
+set place_with_layer_adjustments 1
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -59,8 +60,6 @@ set ram_clock_wire_cost 0.5
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
-set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1}
+set layer_adjustments {M2 0.3 M3 0.1 M4 0.1 M5 0.05 M6 0.1}
 set route_gate_wns -25
-# Overflow counts use beyond the tracks that the layer adjustments hold back, so a few
-# tracks of it still leave every edge within its real capacity
-set route_overflow_limit 10
+set route_overflow_limit 0

@@ -6,6 +6,13 @@ set_layout_rules
 
 free_flow_ports
 
+# Placement judges congestion against the capacity that global routing will have
+if {$place_with_layer_adjustments} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 global_placement -timing_driven -density $place_density
 report_stage 4_global_place
 
