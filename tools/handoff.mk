@@ -1,0 +1,49 @@
+# Hand-off views of each revision and level, written by laypnr from the routed databases
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# Routed database, GDS and constraint names of each revision
+HANDOFF_DB_A0_mrt_subtree := build/mrt_subtree/pnr/8_finish.odb
+HANDOFF_DB_A0_mrt := build/mrt/pnr/8_finish.odb
+HANDOFF_GDS_A0_mrt_subtree := build/mrt_subtree/final.gds
+HANDOFF_GDS_A0_mrt := build/mrt/final.gds
+HANDOFF_SDC_A0 :=
+HANDOFF_BLOCK_A0 := build/mrt_subtree/pnr
+HANDOFF_DB_B0_mrt_subtree := build/mrt_subtree/eco/9_eco.odb
+HANDOFF_DB_B0_mrt := build/mrt/eco/9_eco.odb
+HANDOFF_GDS_B0_mrt_subtree := build/mrt_subtree/eco/final.gds
+HANDOFF_GDS_B0_mrt := build/mrt/eco/final.gds
+HANDOFF_SDC_B0 := .b0
+HANDOFF_BLOCK_B0 := build/mrt_subtree/eco
+
+# Views of revision R at level L: $(call handoff_level,R,L)
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(2)/done: $(HANDOFF_DB_$(1)_$(2)) $(HANDOFF_GDS_$(1)_$(2)) flow/handoff.tcl
+	@rm -rf $$(@D) && mkdir -p $$(@D)/logs
+	@echo "hand-off $(1) $(2)"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$(2) RESULTS=$(abspath $$(@D))/logs FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) HANDOFF_DIR=$(abspath $$(@D)) DATABASE=$(abspath $(HANDOFF_DB_$(1)_$(2))) \
+	    CORNER=$$$$corner VIEW_SDC=$(abspath constraints/$(2)$(HANDOFF_SDC_$(1)).view.sdc) \
+	    $(foreach corner,$(HANDOFF_CORNERS),BLOCK_LIBS_$(corner)="$(if $(filter mrt,$(2)),$(abspath $(HANDOFF_BLOCK_$(1))/mrt_subtree_$(corner).lib))") \
+	    $(ROUTER) -exit $(abspath flow/handoff.tcl) > $$(@D)/logs/$$$$corner.log 2>&1 \
+	    || { tail -n 20 $$(@D)/logs/$$$$corner.log; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  LEVEL=$(2) RESULTS=$(abspath $$(@D))/logs FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) HANDOFF_DIR=$(abspath $$(@D)) DATABASE=$(abspath $(HANDOFF_DB_$(1)_$(2))) \
+	    MODE=$$$$mode MODE_SDC=$(abspath constraints/$(2)$(HANDOFF_SDC_$(1)).$$$$mode.sdc) \
+	    BLOCK_LIBS_SS="$(if $(filter mrt,$(2)),$(abspath $(HANDOFF_BLOCK_$(1))/mrt_subtree_SS.lib))" \
+	    $(ROUTER) -exit $(abspath flow/handoff.tcl) > $$(@D)/logs/$$$$mode.log 2>&1 \
+	    || { tail -n 20 $$(@D)/logs/$$$$mode.log; exit 1; }; \
+	done
+	@cp $(HANDOFF_DB_$(1)_$(2)) $$(@D)/$(2).odb
+	@cp $(HANDOFF_GDS_$(1)_$(2)) $$(@D)/$(2).gds
+	@ls $$(@D) > $$@
+endef
+
+$(foreach revision,A0 B0,$(foreach level,mrt_subtree mrt,$(eval $(call handoff_level,$(revision),$(level)))))
+
+HANDOFF_TARGETS := $(foreach revision,A0 B0,$(HANDOFF_DIR)/$(revision)/mrt_subtree/done $(HANDOFF_DIR)/$(revision)/mrt/done)
