@@ -7,18 +7,20 @@ include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 LEVELS := mrt_subtree mrt
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help synth place route gds views bench model ci signoff early
+.PHONY: help synth place route gds views handoff bench model ci signoff early
 
 help:
 	@echo "make ci          checks run on every landing (see README)"
 	@echo "make synth       synthesize both levels"
 	@echo "make place       layout of both levels through placement"
 	@echo "make gds         layout of both levels to GDS"
+	@echo "make handoff     hand-off views of every revision and level"
 	@echo "make bench       design and bench checks of both levels"
 	@echo "make model       Murphi models of the credit link and the node"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
@@ -30,6 +32,8 @@ place: mrt_subtree-place mrt-place
 gds: mrt_subtree-gds mrt-gds
 
 views: mrt_subtree-views
+
+handoff: $(HANDOFF_TARGETS)
 
 model:
 	$(MAKE) -C model

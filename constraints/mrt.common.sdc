@@ -17,7 +17,12 @@ set_max_transition 80 -clock_path [all_clocks]
 # Port loads and drivers
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# Port drivers, left out of the timing views because the model writer would add the clock port's
+# driver to every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Resets
 # rst_n and reg_rst_n are asynchronous at the pins and each enters a two-stage synchronizer in its

@@ -461,6 +461,13 @@ The 2% per rail is shared between the levels, because their drops add: 1.5% for 
 pins, with 3 mW for each SRAM. In the top's analysis each partition draws the power
 measured at its own sign-off run.
 
+The partition's grid is M1 and M2 rails, M5 straps of 0.12 um every 3.24 um and M6 straps
+of 0.288 um every 2.7 um, which are its supply pins. Its first grid had 0.216 um M5
+straps every 2.16 um and dropped 0.16%, well inside its share, but the via stacks from
+every rail up to those straps took up to half the vertical tracks of the channel between
+the RAM columns, where global routing overflowed. The thinner grid trades some of that
+margin for routing room.
+
 Repair margins toward B0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
