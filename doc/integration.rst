@@ -31,13 +31,65 @@ clk is 1.06 GHz and reg_clk 100 MHz, with no phase relation between them. Both m
 during reset, since the design has no asynchronous reset inside. In scan shift both run
 at 100 MHz with scan_en and test_mode high.
 
-Pins and views
---------------
+Pins
+----
 
 The ingress link, credits, register port, clocks, resets and scan pins are on the north
-edge of ``mrt``. Egress groups 0 to 7 are on the west edge and 8 to 15 on the east edge,
-numbered north to south. Every port has a buffer (BUFx4f) in the top. The egress ports'
-buffers stand in a 1.296 um column of rows along the west and east die edges, each within
-a row of its pin, so a port's load at chip level sees the top's own buffer. The hand-off views (GDS, LEF, Liberty for each corner, netlist,
-SPEF and SDC) are built by ``make views``. Port budgets count from the mean clock arrival
-at the design's registers, not from the clk pin.
+edge of ``mrt``, on M5. Egress groups 0 to 7 are on the west edge and 8 to 15 on the east
+edge, numbered north to south, on M6, each group's 130 pins (data, valid, credit) in one
+run. Every port has a buffer in the top. The egress ports' buffers (BUFx6f) stand in a
+1.296 um column of rows along the west and east die edges, each within a row of its pin,
+so the chip sees the top's own buffer at every port. Port budgets count from the mean
+clock arrival at the design's registers, not from the clk pin. The die is
+251.424 x 394.848 um and the top routes signals on M1 to M7.
+
+Power
+-----
+
+VDD and VSS are one domain at 0.7 V (0.63 V at SS). The top's mesh is 1.6 um straps on
+M8 and M9 at a 21.6 um pitch, and the supply pins are the 12 M9 straps of each net. The
+chip's bumps must feed them along their length. The static drop budget is 1.5% for the
+top, fed at its M9 straps, and 0.5% inside each partition. At the typical corner the
+workload run draws about 220 mW, of which each partition takes about 49 mW and each SRAM
+3 mW by the specification (the SRAM model has no power).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of A0 and B0 for each level under build/handoff/REV/LEVEL
+from the routed databases. The views are written by the router, one corner per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - Database and GDS
+     - LEVEL.odb, LEVEL.gds
+     - The GDS holds the kit's cells and, at the top, the partitions' GDS; the SRAM cells
+       are empty, since the kit has no layout for them
+   * - Abstract
+     - LEVEL.lef
+     - Pins and obstructions of the routed level; the partition's abstract is the same in
+       A0 and B0
+   * - Timing models
+     - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
+     - Written from the functional constraints without port drivers
+   * - Netlist
+     - LEVEL.v
+     - Gate level, with the partitions as instances at the top
+   * - Parasitics
+     - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - The kit has one set of extraction rules, so the three corners carry the same
+       parasitics
+   * - Constraints
+     - LEVEL.func.sdc, LEVEL.shift.sdc
+     - Each mode as the timer reads it, with B0's 10 ps hold uncertainty and 120 ps data
+       transition in the B0 set
+
+The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
+Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
+sign-off give such paths 10% of derate in place of 5%. The leaf also relies on the SRAM
+holding its read data across write cycles, as the project's model does. A real memory's
+datasheet must confirm both before tape-out.
