@@ -148,8 +148,9 @@ Narrow straps alone left the plain channel edges full at the old adjustments (G1
 the lower adjustments alone left the strap columns (G2). Together, with a third fewer strap
 columns, nothing overflows. Detailed routing of L12 ends with no violation, so the lower
 adjustments hold back enough for it. L12 has 23,394 cells at 55.6% utilization and a flow
-WNS of +153.5 ps. The static drop with the thinner grid is given by the partition's
-sign-off in runs/runs.rst.
+WNS of +153.5 ps. Its sign-off (run S6) measured a static drop of 0.32% on VDD and 0.25%
+on VSS, against 0.16% and 0.14% on the old grid and the partition's share of 0.5%, with
+setup at +157.4 ps and hold at +14.2 ps.
 
 The top's M5 straps are 0.12 um every 5.4 um, so its strap columns cost it little. Its
 global route ended at 0 tracks on run L11, and its gate is at 0 as well.

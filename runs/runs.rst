@@ -197,6 +197,62 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 18,764
      - 2,244.9
 
+   * - L11, egress port buffer columns
+     - db525c4
+     - mrt
+     - GDS
+     - +35.3
+     - 0
+     - met
+     - 0
+     - 0
+     - 24,076
+     -
+   * - S5, sign-off of L11
+     - db525c4
+     - mrt
+     - sign-off, FAIL (exceptions read an SDC edited during the run; record)
+     - +39.3
+     - 0
+     - +13.2
+     -
+     - 0
+     - 17,348
+     - 2,569.3
+   * - L12, thinner partition M5 grid
+     - 9a9e927
+     - mrt_subtree
+     - GDS
+     - +153.5
+     - 0
+     - met
+     - 0
+     - 0
+     - 23,394
+     -
+   * - L13, top on L12
+     - 9a9e927
+     - mrt
+     - GDS
+     - +19.6
+     - 0
+     - met
+     - 0
+     - 0
+     - 24,149
+     -
+   * - S6, sign-off of L12
+     - 9a9e927
+     - mrt_subtree
+     - sign-off, FAIL (record only: wire length 4% below the record)
+     - +157.4
+     - 0
+     - +14.2
+     -
+     - 0
+     - 21,780
+     - 3,892.0
+
 Records
 -------
 
@@ -207,3 +263,4 @@ Records
 * ``bench_assertions.rst``: the node and queue assertions, bound from the bench, and their faults.
 * ``top_port_buffers.rst``: buffering the top's egress ports.
 * ``signoff_2.rst``: the whole sign-off of both levels.
+* ``partition_global_route.rst``: the causes of the partition's global-route overflow and its fix.
