@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/handoff.mk
 include scripts/checks.mk
@@ -21,9 +22,10 @@ help:
 	@echo "make place       layout of both levels through placement"
 	@echo "make gds         layout of both levels to GDS"
 	@echo "make handoff     hand-off views of every revision and level"
+	@echo "make b0          B0 hold and slew ECO of both levels on their A0 layouts"
 	@echo "make bench       design and bench checks of both levels"
 	@echo "make model       Murphi models of the credit link and the node"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS and B0, then sign-off"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -50,8 +52,20 @@ early: build/mrt_subtree/pnr/4_place.odb build/mrt/synth/synth.v
 ci:
 	bash scripts/ci.sh
 
-signoff: gds
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+# Sign-off of A0 and B0: the partitions first, since each top's run reads its partition's passing
+# run, each revision's pair side by side. SIGNOFF_FLAGS takes --release and --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
+
+signoff: gds b0
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; for configs in "mrt_subtree mrt_subtree-b0" "mrt mrt-b0"; do \
+	  pids=""; \
+	  for config in $$configs; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config \
+	      > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for config in $$configs; do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
 	done; \
-	$(MAKE) checks || status=1; exit $$status
+	$(MAKE) checks checks-b0 || status=1; exit $$status

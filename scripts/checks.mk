@@ -6,9 +6,9 @@ LAYOUT_DEF_mrt ?= build/mrt/pnr/8_finish.def
 CHECK_BLOCK_LEFS_mrt_subtree =
 CHECK_BLOCK_LEFS_mrt = $(BLOCK_LEFS_mrt)
 
-# B0's routed DEF of each level, set by the ECO, and the name its hold repair gives new cells
-B0_DEF_mrt_subtree ?=
-B0_DEF_mrt ?=
+# B0's routed DEF of each level, from the ECO, and the name its hold repair gives new cells
+B0_DEF_mrt_subtree ?= build/mrt_subtree/eco/9_eco.def
+B0_DEF_mrt ?= build/mrt/eco/9_eco.def
 HOLD_CELL_PATTERN ?= ^hold[0-9]+$$
 
 # Run a layout check: $(call layout_check,SCRIPT,DEF,BLOCK LEFS,MORE ENVIRONMENT)
@@ -37,27 +37,55 @@ check-hold-mrt_subtree check-hold-mrt: check-hold-%:
 check-hold-b0-mrt_subtree check-hold-b0-mrt: check-hold-b0-%:
 	$(call layout_check,hold_buffers.tcl,$(B0_DEF_$*),$(CHECK_BLOCK_LEFS_$*),HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_AREA_LIMIT_PCT=10)
 
-# Flat timing of the top with the four partitions' netlists and parasitics, each mode at SS and FF
+# B0's ECO limits against the A0 layout: cells touched, moves, registers, macros, pins, grid and clock tree
+.PHONY: check-eco-mrt_subtree check-eco-mrt check-slvt-b0-mrt_subtree check-slvt-b0-mrt
+check-eco-mrt_subtree check-eco-mrt: check-eco-%:
+	@test -n "$(B0_DEF_$*)" || { echo "FAIL no B0 layout given"; exit 1; }
+	timeout $(CHECK_TIMEOUT) python3 scripts/eco_limits.py $(LAYOUT_DEF_$*) $(B0_DEF_$*)
+
+check-slvt-b0-mrt_subtree check-slvt-b0-mrt: check-slvt-b0-%:
+	$(call layout_check,slvt_share.tcl,$(B0_DEF_$*),$(CHECK_BLOCK_LEFS_$*))
+
+# Flat timing of the top with the four partitions' netlists and parasitics, each mode at SS and FF.
+# FLAT_REVISION names the constraints' revision: empty for A0, b0 for the B0 guard band.
 FLAT_NETLISTS ?= build/mrt/pnr/8_finish.v build/mrt_subtree/pnr/8_finish.v
 FLAT_SPEF ?= build/mrt/pnr/8_finish.spef
 FLAT_BLOCK_SPEF ?= build/mrt_subtree/pnr/8_finish.spef
 FLAT_BLOCK_INSTANCES ?= u_subtree0 u_subtree1 u_subtree2 u_subtree3
+FLAT_REVISION ?=
+FLAT_SDC_PREFIX ?= constraints/mrt$(if $(FLAT_REVISION),.$(FLAT_REVISION))
 
-.PHONY: check-flat-timing
-check-flat-timing: $(FLAT_SPEF) $(FLAT_BLOCK_SPEF)
-	@mkdir -p build/checks/flat
+define flat_timing
+	@mkdir -p build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  TOP=mrt NETLISTS="$(FLAT_NETLISTS)" SPEF=$(FLAT_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	    BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" MODE=$$mode SDC=constraints/mrt.$$mode.sdc CORNER=$$corner \
+	    BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" MODE=$$mode SDC=$(FLAT_SDC_PREFIX).$$mode.sdc CORNER=$$corner \
 	    PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_TIMEOUT) $(ROUTER) -exit scripts/flat_timing.tcl \
-	    > build/checks/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FIGURE|PASS|FAIL|Error)' build/checks/flat/$$mode.$$corner.log || { echo "FAIL $$mode $$corner: no result"; status=1; }; \
+	    > build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL|Error)' build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log \
+	    || { echo "FAIL $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
+endef
+
+.PHONY: check-flat-timing check-flat-timing-b0
+check-flat-timing: $(FLAT_SPEF) $(FLAT_BLOCK_SPEF)
+	$(flat_timing)
+
+check-flat-timing-b0: FLAT_REVISION = b0
+check-flat-timing-b0: FLAT_NETLISTS = build/mrt/eco/9_eco.v build/mrt_subtree/eco/9_eco.v
+check-flat-timing-b0: FLAT_SPEF = build/mrt/eco/9_eco.spef
+check-flat-timing-b0: FLAT_BLOCK_SPEF = build/mrt_subtree/eco/9_eco.spef
+check-flat-timing-b0: build/mrt/eco/9_eco.odb build/mrt_subtree/eco/9_eco.odb
+	$(flat_timing)
 
 # Port buffers at the top, counting the partitions' own buffer at each of their pins
 .PHONY: check-port-buffers
 check-port-buffers:
 	cd scripts && python3 port_buffers.py --top mrt ../build/mrt/pnr/8_finish.v ../build/mrt_subtree/pnr/8_finish.v
+
+.PHONY: check-port-buffers-b0
+check-port-buffers-b0:
+	cd scripts && python3 port_buffers.py --top mrt ../build/mrt/eco/9_eco.v ../build/mrt_subtree/eco/9_eco.v
 
 .PHONY: checks
 checks: check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt \
@@ -117,3 +145,10 @@ check-fault-%: tests/cases/fault_%.patch $(CELL_MODELS)
 	    echo "FAIL $*: exit $$status without '$$expected'"; tail -n 5 $$folder/sim.log; exit 1; \
 	  fi; \
 	  grep -oE '_checker\.sv:[0-9]+: .*' $$folder/sim.log | cut -d' ' -f2- | sort | uniq -c
+	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers
+
+# The B0 ECO's own checks on both levels
+.PHONY: checks-b0
+checks-b0: check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
+	check-slvt-b0-mrt check-flat-timing-b0 check-port-buffers-b0 eq-b0-mrt_subtree eq-b0-mrt check-scan-b0-mrt_subtree \
+	check-scan-b0-mrt

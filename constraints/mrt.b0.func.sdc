@@ -1,0 +1,3 @@
+# mrt functional mode, B0 (ps, fF)
+source [file join [file dirname [info script]] mrt.func.sdc]
+source [file join [file dirname [info script]] mrt.b0.common.sdc]

@@ -1,0 +1,15 @@
+# B0 ECO of the top on its routed A0 database and the partition's B0 views
+source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname [info script]] common.tcl]
+
+load_start
+hold_frozen
+report_figures a0
+
+# The partitions' views already hold their own margin, so the top keeps 2 ps of hold in hand
+set slew_margin 5
+set hold_margin 2
+repair_round $slew_margin $hold_margin
+
+report_figures b0
+save_eco 9_eco

@@ -1,0 +1,92 @@
+# Sign-off of the partition's B0 ECO on its routed A0 database
+include = "signoff/mrt_subtree.limits.toml"
+design = "designs/mrt_subtree.json"
+
+# B0 sets a 120 ps data transition in its SDCs, which the slew checks read, since the locked limit
+# of 160 ps cannot be set twice. Its 10 ps of hold uncertainty tightens the clocks below.
+[[mode]]
+name = "func"
+sdc = ["constraints/mrt_subtree.b0.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrt_subtree.b0.shift.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+# Port budgets as at A0
+[[timing.port]]
+name = ["up_*", "eg_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["up_credit", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[files]
+synth = "build/mrt_subtree/synth/synth.v"
+def = "build/mrt_subtree/eco/9_eco.def"
+gds = "build/mrt_subtree/eco/final.gds"
+
+# The ECO may only add buffers and resize or move cells on the routed A0 layout
+[frozen]
+start = "build/mrt_subtree/pnr/8_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "B0 changes hold and slew repair only; pins, outline, clock tree and logic are those of A0"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "tied at the top to the partition's number, so it never changes while the clock runs"
+
+[routing]
+top_supply_layer = "M6"
