@@ -253,6 +253,18 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 21,780
      - 3,892.0
 
+   * - S7, sign-off of L13
+     - 9a9e927
+     - mrt
+     - sign-off, FAIL (levels: S6's record item; record)
+     - +23.9
+     - 0
+     - +13.9
+     -
+     - 0
+     - 17,421
+     - 2,571.3
+
 Records
 -------
 

@@ -147,8 +147,16 @@ check-fault-%: tests/cases/fault_%.patch $(CELL_MODELS)
 	  grep -oE '_checker\.sv:[0-9]+: .*' $$folder/sim.log | cut -d' ' -f2- | sort | uniq -c
 	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers
 
+# B0's hold uncertainty and data transition in its constraints, which sign-off's locked bars cannot hold
+.PHONY: check-b0-bars
+check-b0-bars:
+	@status=0; for sdc in constraints/mrt_subtree.b0.func.sdc constraints/mrt_subtree.b0.shift.sdc \
+	    constraints/mrt.b0.func.sdc constraints/mrt.b0.shift.sdc; do \
+	  SDC=$$sdc timeout $(CHECK_TIMEOUT) tclsh scripts/b0_bars.tcl || status=1; \
+	done; exit $$status
+
 # The B0 ECO's own checks on both levels
 .PHONY: checks-b0
-checks-b0: check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
+checks-b0: check-b0-bars check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
 	check-slvt-b0-mrt check-flat-timing-b0 check-port-buffers-b0 eq-b0-mrt_subtree eq-b0-mrt check-scan-b0-mrt_subtree \
 	check-scan-b0-mrt

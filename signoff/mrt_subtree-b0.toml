@@ -2,8 +2,9 @@
 include = "signoff/mrt_subtree.limits.toml"
 design = "designs/mrt_subtree.json"
 
-# B0 sets a 120 ps data transition in its SDCs, which the slew checks read, since the locked limit
-# of 160 ps cannot be set twice. Its 10 ps of hold uncertainty tightens the clocks below.
+# B0's 10 ps of hold uncertainty and 120 ps of data transition are set in its SDCs, which the timing
+# and slew checks read. The locked limits already bind every clock of each mode and the slew, and
+# the first entry that matches binds, so this file cannot tighten them.
 [[mode]]
 name = "func"
 sdc = ["constraints/mrt_subtree.b0.func.sdc"]
@@ -11,18 +12,6 @@ sdc = ["constraints/mrt_subtree.b0.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mrt_subtree.b0.shift.sdc"]
-
-[[timing.clock]]
-name = ["clk"]
-modes = ["func"]
-period_ns = 0.943
-uncertainty_ns = [0.010, 0.028]
-
-[[timing.clock]]
-name = ["clk"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.028]
 
 # Port budgets as at A0
 [[timing.port]]
