@@ -18,12 +18,13 @@ def ports(module):
 
 
 def connections(module, net):
-    found = []
-    for master, name, pins in module.instances:
-        for pin, value in pins.items():
-            if value == net:
-                found.append((master, name, pin))
-    return found
+    # One index of every net's cells per module, since a top has thousands of ports to look up
+    if not hasattr(module, "net_cells"):
+        module.net_cells = {}
+        for master, name, pins in module.instances:
+            for pin, value in pins.items():
+                module.net_cells.setdefault(value, []).append((master, name, pin))
+    return module.net_cells.get(net, [])
 
 
 def buffered(module, net):
