@@ -53,7 +53,8 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off of A0 and B0: the partitions first, since each top's run reads its partition's passing
-# run, each revision's pair side by side. SIGNOFF_FLAGS takes --release and --record.
+# run, each revision's pair side by side. SIGNOFF_FLAGS takes --record or --release, one at a
+# time, since sign-off refuses to record in a release run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
