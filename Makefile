@@ -58,7 +58,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: gds b0
+signoff: gds views b0
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; for configs in "mrt_subtree mrt_subtree-b0" "mrt mrt-b0"; do \
 	  pids=""; \
