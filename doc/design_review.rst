@@ -156,16 +156,16 @@ egress port gets a buffer in a column along the die edge. Bench runs are named b
      - serious
      - The port buffer is BUFx6f, which takes 34 ps at 40 ps input slew (35 ps with OCV)
        by the SS tables, and the plan gives that derivation.
-     - The top's sign-off timing on run L11 (egress ports within their budgets) and flat
-       timing at SS.
+     - The top's sign-off timing on runs L11 and L13 (S5, R3: egress ports within their
+       budgets) and flat timing at SS.
    * - 18
      - The B0 cell budget of "about 840 in a partition" is 3% of the requirements'
        estimate of 28,000 cells, while the routed partition has 23,775 (713), and the
        top's 390 leaves out the columns' 5,000 fixed cells.
      - moderate
-     - The plan takes 3% of the routed cells of each level, taps included, and the B0
-       ECO record counts its changes against that figure.
-     - The B0 ECO record of each level.
+     - The plan takes 3% of the routed cells of each level, without fill and taps, as
+       the ECO check counts them, and the B0 ECO record counts its changes against it.
+     - ``make check-eco-mrt_subtree`` and ``make check-eco-mrt`` on runs E3 and E4.
    * - 19
      - Column M6 straps placed every 2.7 um from a fixed origin drift against the
        partition's egress pins, which follow its own M6 strap pitch, and after three
@@ -174,7 +174,7 @@ egress port gets a buffer in a column along the die edge. Bench runs are named b
      - moderate
      - The column's M6 straps take the heights of the partition's own M6 supply pins,
        read from its abstract, so their spacing to the egress pins is the partition's.
-     - Router DRC and sign-off DRC of run L11.
+     - Router DRC and sign-off DRC of runs L11 and L13 (S5, R3).
    * - 20
      - The partition width derivation gives 91.99 um, which rounds up to 92.016 um on
        the 0.432 um grid, not the 92.448 um that the partition has.
@@ -189,4 +189,4 @@ egress port gets a buffer in a column along the die edge. Bench runs are named b
      - minor
      - The plan names the exception. The top's egress budgets count from the mean clock
        arrival at the partition's registers, as sign-off measures port budgets.
-     - The top's sign-off timing (port budgets) on run L11.
+     - The top's sign-off timing (port budgets) on runs L11 and L13 (S5, R3).

@@ -472,9 +472,9 @@ Repair margins toward B0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data slew limit from
-160 ps to 120 ps, and its ECO may touch at most 3% of the routed cells of a level, taps
-included (713 of the partition's 23,775 in run L9, and about 730 of the top's 24,400
-with the port buffer columns, whose 5,000 cells are fixed). The SRAM's typical view asks 50 ps of hold on every input,
+160 ps to 120 ps, and its ECO may touch at most 3% of the routed cells of a level, counted as the ECO check
+counts them, without fill and taps (653 of the partition's 21,780 in run L12, and 522 of
+the top's 17,421 in run L13, whose 2,080 port buffers are fixed). The SRAM's typical view asks 50 ps of hold on every input,
 and a partition has 1,848 SRAM input pins, so a repair that leaves only the A0 margin
 there could need more than 1,100 changes for B0. The A0 flow therefore repairs hold with
 a margin of 10 ps beyond A0's uncertainty, which already covers B0's, and repairs slew
