@@ -145,7 +145,6 @@ check-fault-%: tests/cases/fault_%.patch $(CELL_MODELS)
 	    echo "FAIL $*: exit $$status without '$$expected'"; tail -n 5 $$folder/sim.log; exit 1; \
 	  fi; \
 	  grep -oE '_checker\.sv:[0-9]+: .*' $$folder/sim.log | cut -d' ' -f2- | sort | uniq -c
-	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers
 
 # B0's hold uncertainty and data transition in its constraints, which sign-off's locked bars cannot hold
 .PHONY: check-b0-bars
