@@ -265,6 +265,128 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 17,421
      - 2,571.3
 
+   * - E1, B0 ECO of L9 (superseded)
+     - after 49f4576
+     - mrt_subtree
+     - B0 ECO
+     - +168.0
+     - 0
+     - +8.4 (10 ps)
+     -
+     - 0
+     - 22,161
+     -
+   * - E2, B0 ECO of L10 (superseded)
+     - after 49f4576
+     - mrt
+     - B0 ECO, no change
+     - +40.8
+     - 0
+     - +8.1 (10 ps)
+     -
+     - 0
+     -
+     -
+   * - E3, B0 ECO of L12
+     - 52161d5
+     - mrt_subtree
+     - B0 ECO, no change
+     - +153.5
+     - 0
+     - +9.3 (10 ps)
+     -
+     - 0
+     - 23,394
+     -
+   * - E4, B0 ECO of L13
+     - 52161d5
+     - mrt
+     - B0 ECO, no change
+     - +19.6
+     - 0
+     - +9.2 (10 ps)
+     -
+     - 0
+     - 24,149
+     -
+   * - R1, sign-off of L12, recorded
+     - 52161d5
+     - mrt_subtree
+     - sign-off, PASS
+     - +157.4
+     - 0
+     - +14.2
+     -
+     - 0
+     - 21,780
+     - 3,892.0
+   * - R2, sign-off of E3, recorded
+     - 52161d5
+     - mrt_subtree-b0
+     - sign-off, OPEN (frozen, tool row)
+     - +157.4
+     - 0
+     - +9.2 (10 ps)
+     -
+     - 0
+     - 21,780
+     - 3,892.0
+   * - R3, sign-off of L13, recorded
+     - 52161d5
+     - mrt
+     - sign-off, SIGNOFF PASS, 29 passed
+     - +23.9
+     - 0
+     - +13.9
+     -
+     - 0
+     - 17421
+     - 2571.3
+   * - R4, sign-off of E4, recorded
+     - 52161d5
+     - mrt-b0
+     - sign-off, SIGNOFF OPEN, 28 passed, open: frozen, levels (tool rows)
+     - +23.9
+     - 0
+     - +8.9 (10 ps)
+     -
+     - 0
+     - 17421
+     - 2571.3
+   * - R5, release check of L12
+     - 52161d5
+     - mrt_subtree
+     - release, PASS
+     - +157.4
+     - 0
+     - +14.2
+     -
+     - 0
+     - 21,780
+     - 3,892.0
+   * - R6, release check of E3
+     - 52161d5
+     - mrt_subtree-b0
+     - release, FAIL on the open frozen row
+     - +157.4
+     - 0
+     - +9.2 (10 ps)
+     -
+     - 0
+     - 21,780
+     - 3,892.0
+   * - R7, release check of L13
+     - 52161d5
+     - mrt
+     - release, not ended when this table was written
+     - +23.9
+     - 0
+     - +13.9
+     -
+     - 0
+     - 17421
+     - 2571.3
+
 Records
 -------
 
@@ -275,4 +397,6 @@ Records
 * ``bench_assertions.rst``: the node and queue assertions, bound from the bench, and their faults.
 * ``top_port_buffers.rst``: buffering the top's egress ports.
 * ``signoff_2.rst``: the whole sign-off of both levels.
+* ``eco_b0.rst``: the B0 ECO of both levels, before and after.
+* ``release_1.rst``: the closing runs of release 1.0.
 * ``partition_global_route.rst``: the causes of the partition's global-route overflow and its fix.
