@@ -9,7 +9,7 @@ on one build of a clean checkout of commit 52161d5 (runs/release_1.rst).
 What is signed off
 ------------------
 
-* A0, both levels: SIGNOFF PASS (R1, R3) and the release check on the partition (R5); the top's release run is R7.
+* A0, both levels: SIGNOFF PASS (R1, R3) and the release check (R5, R7).
 * B0, both levels: every check passes but two that cannot judge an ECO without a change.
   The B0 ECO found nothing to repair, so the B0 layouts equal A0's and sign-off's frozen
   check refuses to compare them; the top's levels check then fails on the partition's open

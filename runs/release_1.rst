@@ -40,7 +40,7 @@ ran on that one build.
    * - R7
      - signoff/mrt.toml
      - ``--release``
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 passed
 
 The top's runs counted each partition with the 48.97 mW of its own run, and found all
 2,312 switching top ports buffered in the top.

@@ -378,7 +378,7 @@ touch an SRAM rest on its typical-only model and are estimates.
    * - R7, release check of L13
      - 52161d5
      - mrt
-     - release, not ended when this table was written
+     - release, PASS
      - +23.9
      - 0
      - +13.9
