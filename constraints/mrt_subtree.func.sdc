@@ -31,7 +31,9 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Egress links, joined straight to the top's ports
 set_input_delay {*}$core -max 470 [get_ports {eg_credit[*]}]
-set_input_delay {*}$core -min 0 [get_ports {eg_credit[*]}]
+# The credit reaches the partition from the top's fixed port buffer column 19 ps earlier at FF
+# than a budget of 0 with its port driver says, and no hold cell can go on the top's side
+set_input_delay {*}$core -min -20 [get_ports {eg_credit[*]}]
 set_output_delay {*}$core -max 515 [get_ports {eg_valid[*] eg_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {eg_valid[*] eg_data[*]}]
 

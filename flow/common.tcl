@@ -103,6 +103,13 @@ proc free_flow_ports {} {
   set_false_path -setup -from [get_ports $flow_free_ports]
 }
 
+# Hold repair to the level's margin alone. The router's own options, from its make include, keep it
+# from padding ends that already meet the margin.
+proc repair_hold {margin} {
+  set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+  repair_timing -hold -hold_margin $margin {*}$options
+}
+
 proc save_stage {stage {with_def 0}} {
   global results
   write_db $results/$stage.odb
@@ -166,8 +173,9 @@ proc report_stage {stage} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  set summary [format "%s: WNS %.1f TNS %.1f cells %d SLVT %.1f%% utilization %.1f%%" $stage \
-    [worst_slack -max] [total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}] $utilization]
+  set summary [format "%s: WNS %.1f TNS %.1f hold WNS %.1f cells %d SLVT %.1f%% utilization %.1f%%" $stage \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells [expr {100.0 * $slvt / $cells}] \
+    $utilization]
   set channel [open $report a]
   puts $channel $summary
   close $channel

@@ -110,7 +110,7 @@ estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 connect_supplies

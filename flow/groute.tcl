@@ -13,7 +13,7 @@ global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_r
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # The routes follow the repaired placement; the congestion report then describes them

@@ -3,6 +3,7 @@
 # Libraries
 set vt_flavors {L SL}
 set queue_ram fakeram7_64x256
+set queue_ram_write_data wd_in*
 set partition mrt_subtree
 
 # Floorplan
@@ -51,6 +52,9 @@ set sync_first_stage {*_sync?stage1*}
 set scan_strip 5.4
 
 # Placement
+set fork_buffer_cell BUFx4f_ASAP7_75t_L
+set fork_buffer_offset 3.5
+set fork_buffer_padding 0
 set flow_free_ports {scan_en}
 set place_density 0.6
 set place_with_layer_adjustments 0
@@ -60,10 +64,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 70
 set clock_max_skew 25
-# A0 repairs hold and slew toward B0's 10 ps hold uncertainty and 120 ps data slew,
-# so that B0's ECO stays within its cell budget
-set hold_margin 10
-set slew_margin 30
+# Repair margins beyond A0's targets, derived in the plan
+set hold_margin 1
+set slew_margin 5
 set ram_clock_advance 50
 set ram_clock_buffer BUFx6f_ASAP7_75t_L
 set ram_clock_buffer_delay 50

@@ -13,6 +13,51 @@ if {$place_with_layer_adjustments} {
   }
 }
 
+# Shared write data
+# A node's head register writes both of its branch queues, whose pins stand a queue's height apart.
+# Each such net gets one strong buffer at the fork, beyond the pin faces' halo and band, so that the
+# head register sees one short load and each queue pin a short, well-driven branch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fork_loads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $queue_ram} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name =~ $queue_ram_write_data"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict lappend fork_loads [get_full_name $net] $pin
+    }
+  }
+}
+set forks {}
+dict for {net pins} $fork_loads {
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set ram_box [[$iterm getInst] getBBox]
+    set side [expr {[$box xCenter] > [$ram_box xCenter] ? 1 : -1}]
+    lappend xs [expr {double([$box xCenter]) / $dbu + $side * $fork_buffer_offset}]
+    lappend ys [expr {double([$box yCenter]) / $dbu}]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set buffer [insert_buffer -buffer_cell $fork_buffer_cell -load_pins $pins -location $location \
+    -buffer_name fork_buffer -net_name fork]
+  set_dont_touch $buffer
+  lappend forks [get_full_name $buffer]
+}
+puts "place: [llength $forks] shared write-data nets buffered at their fork"
+
+# The third-level pair stands 147 um apart, so its 256 forks gather at one height beside the west
+# pin face and crowd the horizontal tracks there. Free sites beside each fork spread them.
+set_placement_padding -instances [get_cells $forks] -left $fork_buffer_padding -right $fork_buffer_padding
+
 global_placement -timing_driven -density $place_density
 report_stage 4_global_place
 

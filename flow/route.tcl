@@ -27,7 +27,7 @@ global_route -start_incremental
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 connect_supplies
