@@ -10,6 +10,11 @@ ECO_BLOCK_VIEWS_mrt := build/mrt_subtree/eco/mrt_subtree_SS.lib build/mrt_subtre
 	build/mrt_subtree/pnr/mrt_subtree.lef
 ECO_BLOCK_GDS_mrt := build/mrt_subtree/eco/final.gds
 
+# The top's dry run reads the partition's A0 views, since it judges A0 before any ECO
+PLAN_BLOCK_LIBS_SS_mrt := $(BLOCK_LIBS_SS_mrt)
+PLAN_BLOCK_LIBS_FF_mrt := $(BLOCK_LIBS_FF_mrt)
+PLAN_BLOCK_VIEWS_mrt := $(PNR_BLOCK_VIEWS_mrt)
+
 # Hold repair's own options: ends that meet the margin get no padding, and placed cells stay
 ECO_HOLD_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
 
@@ -42,8 +47,14 @@ build/$(1)/eco/$(1)_%.lib: build/$(1)/eco/9_eco.odb eco/views.tcl constraints/$(
 
 build/$(1)/eco/$(1).lef: build/$(1)/eco/$(1)_SS.lib
 
-.PHONY: $(1)-b0 $(1)-b0-gds
+# Dry run on the A0 database: B0's expected work against its budget; nothing is saved
+build/$(1)/eco/reports/eco_plan.rpt: build/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
+	  constraints/$(1).b0.common.sdc $$(PLAN_BLOCK_VIEWS_$(1))
+	$$(call eco_run,$(1),plan,$(1).tcl,ECO_DRY_RUN=1 BLOCK_LIBS_SS="$$(PLAN_BLOCK_LIBS_SS_$(1))" BLOCK_LIBS_FF="$$(PLAN_BLOCK_LIBS_FF_$(1))")
+
+.PHONY: $(1)-b0 $(1)-b0-gds $(1)-b0-plan
 $(1)-b0-gds: build/$(1)/eco/final.gds
+$(1)-b0-plan: build/$(1)/eco/reports/eco_plan.rpt
 endef
 
 $(eval $(call eco_level,mrt_subtree))
@@ -57,8 +68,9 @@ mrt_subtree-b0: build/mrt_subtree/eco/final.gds build/mrt_subtree/eco/mrt_subtre
 
 mrt-b0: build/mrt/eco/final.gds
 
-.PHONY: b0
+.PHONY: b0 b0-plan
 b0: mrt_subtree-b0 mrt-b0
+b0-plan: mrt_subtree-b0-plan mrt-b0-plan
 
 # Equivalence of each B0 netlist with the frozen RTL, as for A0's
 .PHONY: eq-b0-mrt_subtree eq-b0-mrt
