@@ -294,3 +294,80 @@ proc repair_round {slew_margin hold_margin} {
   close $channel
   return $changes
 }
+
+# Endpoints whose hold slack at a corner lies below the ECO's target
+proc hold_endpoints_below {corner target} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $target -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $endpoints
+}
+
+# Nets whose worst data slew lies between the ECO's target and a given limit
+proc nets_in_slew_band {low high} {
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  set nets {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $low && $slew <= $high} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict size $nets]
+}
+
+# Dry run on the A0 database: B0's expected work against the level's budget, and the cells that the
+# repair plans. Nothing is legalized, routed or saved.
+proc plan_round {slew_margin hold_margin} {
+  global results data_slew_limit
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+      incr cells
+    }
+  }
+  set budget [expr {int(0.03 * $cells)}]
+  set lines {}
+  foreach corner {ss ff} {
+    set below [hold_endpoints_below $corner $hold_margin]
+    set rams 0
+    dict for {pin slack} $below {
+      if {[string match fakeram* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+        incr rams
+      }
+    }
+    lappend lines [format "FIGURE plan hold_endpoints_below_%.0f_ps_%s %d (%d at queue RAM pins)" $hold_margin \
+      [string toupper $corner] [dict size $below] $rams]
+  }
+  set target [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+  lappend lines [format "FIGURE plan nets_between_%.0f_and_160_ps %d" $target [nets_in_slew_band $target 160.0]]
+
+  set before [cell_snapshot]
+  remove_fillers
+  repair_design -slew_margin $slew_margin
+  set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  set changes [compare_snapshot $before]
+  set planned [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]]}]
+  lappend lines [format "FIGURE plan cells_added %d resized %d planned %d budget %d reserve %d" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] $planned $budget \
+    [expr {$budget - $planned}]]
+  set channel [open $results/reports/eco_plan.rpt w]
+  foreach line $lines {
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}

@@ -6,9 +6,14 @@ load_start
 hold_frozen
 report_figures a0
 
-# The partitions' views already hold their own margin, so the top keeps 2 ps of hold in hand
+# The partitions' views already hold their own margin, so the top keeps 1 ps of hold in hand, as
+# its A0 flow does
 set slew_margin 5
-set hold_margin 2
+set hold_margin 1
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  plan_round $slew_margin $hold_margin
+  exit
+}
 repair_round $slew_margin $hold_margin
 
 report_figures b0

@@ -6,11 +6,15 @@ load_start
 hold_frozen
 report_figures a0
 
-# Flat timing across the hierarchy read the least hold slack 3 ps below the partition's own (5.0
-# against 8.3 ps at FF on A0, on an egress credit into a partition register), so the partition keeps
-# 5 ps of hold in hand. Slew keeps 5% of the limit for the difference in extraction.
+# Hold inside the partition reads 4 ps worse in flat timing across the hierarchy than alone, and the
+# flow's extraction reads slew higher than sign-off's, so the ECO keeps 4 ps of hold and 5% of the
+# slew limit in hand, as the A0 flow does against A0's targets.
 set slew_margin 5
-set hold_margin 5
+set hold_margin 4
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  plan_round $slew_margin $hold_margin
+  exit
+}
 repair_round $slew_margin $hold_margin
 
 report_figures b0
