@@ -43,6 +43,22 @@ check-eco-mrt_subtree check-eco-mrt: check-eco-%:
 	@test -n "$(B0_DEF_$*)" || { echo "FAIL no B0 layout given"; exit 1; }
 	timeout $(CHECK_TIMEOUT) python3 scripts/eco_limits.py $(LAYOUT_DEF_$*) $(B0_DEF_$*)
 
+# The ECO limits check on its own cases: the good one passes, each bad one fails on the limit it names
+ECO_CASES_BAD := eco_moved_macro_bad:macros eco_moved_strap_bad:power eco_beyond_limits_bad:cells
+
+.PHONY: check-eco-cases
+check-eco-cases:
+	@python3 scripts/eco_limits.py tests/cases/eco_start.def tests/cases/eco_within_limits_good.def > /dev/null \
+	  && echo "PASS eco_within_limits_good passes" || { echo "FAIL eco_within_limits_good fails"; exit 1; }
+	@for case in $(ECO_CASES_BAD); do \
+	  name=$${case%%:*}; limit=$${case#*:}; \
+	  if python3 scripts/eco_limits.py tests/cases/eco_start.def tests/cases/$$name.def > build/eco_case.log 2>&1; then \
+	    echo "FAIL $$name passes"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$limit" build/eco_case.log || { echo "FAIL $$name does not fail on $$limit"; exit 1; }; \
+	  echo "PASS $$name fails: $$(grep -m 1 "^FAIL $$limit" build/eco_case.log)"; \
+	done
+
 check-slvt-b0-mrt_subtree check-slvt-b0-mrt: check-slvt-b0-%:
 	$(call layout_check,slvt_share.tcl,$(B0_DEF_$*),$(CHECK_BLOCK_LEFS_$*))
 
@@ -156,6 +172,6 @@ check-b0-bars:
 
 # The B0 ECO's own checks on both levels
 .PHONY: checks-b0
-checks-b0: check-b0-bars check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
+checks-b0: check-b0-bars check-eco-cases check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
 	check-slvt-b0-mrt check-flat-timing-b0 check-port-buffers-b0 eq-b0-mrt_subtree eq-b0-mrt check-scan-b0-mrt_subtree \
 	check-scan-b0-mrt

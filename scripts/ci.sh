@@ -27,6 +27,7 @@ step lock signoff lock
 step function-mrt signoff run signoff/mrt.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mrt
 step function-mrt_subtree signoff run signoff/mrt_subtree.toml --only lock,design,bench --out build/ci/signoff-mrt_subtree
 step assertions make check-assertions check-faults
+step eco-cases make check-eco-cases
 step synth make synth
 step place-mrt_subtree make mrt_subtree-place
 step floorplan-check make check-floorplan-mrt_subtree
