@@ -5,13 +5,16 @@ SDC_B0_mrt := constraints/mrt.b0.func.sdc
 
 # The top's ECO reads the partition's B0 timing views over its unchanged abstract
 ECO_BLOCK_LIBS_SS_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_SS.lib)
+ECO_BLOCK_LIBS_TT_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_TT.lib)
 ECO_BLOCK_LIBS_FF_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_FF.lib)
-ECO_BLOCK_VIEWS_mrt := build/mrt_subtree/eco/mrt_subtree_SS.lib build/mrt_subtree/eco/mrt_subtree_FF.lib \
+ECO_BLOCK_VIEWS_mrt := build/mrt_subtree/eco/mrt_subtree_SS.lib build/mrt_subtree/eco/mrt_subtree_TT.lib \
+	build/mrt_subtree/eco/mrt_subtree_FF.lib \
 	build/mrt_subtree/pnr/mrt_subtree.lef
 ECO_BLOCK_GDS_mrt := build/mrt_subtree/eco/final.gds
 
 # The top's dry run reads the partition's A0 views, since it judges A0 before any ECO
 PLAN_BLOCK_LIBS_SS_mrt := $(BLOCK_LIBS_SS_mrt)
+PLAN_BLOCK_LIBS_TT_mrt := $(BLOCK_LIBS_TT_mrt)
 PLAN_BLOCK_LIBS_FF_mrt := $(BLOCK_LIBS_FF_mrt)
 PLAN_BLOCK_VIEWS_mrt := $(PNR_BLOCK_VIEWS_mrt)
 
@@ -25,7 +28,7 @@ define eco_run
 	@cd build/$(1)/eco && /usr/bin/env LEVEL=$(1) RESULTS=$(abspath build/$(1)/eco) FLOW_DIR=$(abspath flow) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) START_DB=$(abspath build/$(1)/pnr/8_finish.odb) \
 	  SDC=$(abspath $(SDC_B0_$(1))) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SS="$(ECO_BLOCK_LIBS_SS_$(1))" \
-	  BLOCK_LIBS_FF="$(ECO_BLOCK_LIBS_FF_$(1))" HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" $(4) \
+	  BLOCK_LIBS_TT="$(ECO_BLOCK_LIBS_TT_$(1))" BLOCK_LIBS_FF="$(ECO_BLOCK_LIBS_FF_$(1))" HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" $(4) \
 	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath eco/$(3)) > logs/$(2).log 2>&1 \
 	  || { tail -n 30 logs/$(2).log; exit 1; }
 	@grep -E '^(FIGURE|eco:)' build/$(1)/eco/logs/$(2).log; tail -n 1 build/$(1)/eco/logs/$(2).log
@@ -50,7 +53,7 @@ build/$(1)/eco/$(1).lef: build/$(1)/eco/$(1)_SS.lib
 # Dry run on the A0 database: B0's expected work against its budget; nothing is saved
 build/$(1)/eco/reports/eco_plan.rpt: build/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
 	  constraints/$(1).b0.common.sdc $$(PLAN_BLOCK_VIEWS_$(1))
-	$$(call eco_run,$(1),plan,$(1).tcl,ECO_DRY_RUN=1 BLOCK_LIBS_SS="$$(PLAN_BLOCK_LIBS_SS_$(1))" BLOCK_LIBS_FF="$$(PLAN_BLOCK_LIBS_FF_$(1))")
+	$$(call eco_run,$(1),plan,$(1).tcl,ECO_DRY_RUN=1 BLOCK_LIBS_SS="$$(PLAN_BLOCK_LIBS_SS_$(1))" BLOCK_LIBS_TT="$$(PLAN_BLOCK_LIBS_TT_$(1))" BLOCK_LIBS_FF="$$(PLAN_BLOCK_LIBS_FF_$(1))")
 
 .PHONY: $(1)-b0 $(1)-b0-gds $(1)-b0-plan
 $(1)-b0-gds: build/$(1)/eco/final.gds

@@ -17,6 +17,7 @@ SDC_mrt ?= constraints/mrt.func.sdc
 # The top reads the placed partition's abstract and timing views
 BLOCK_LEFS_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree.lef)
 BLOCK_LIBS_SS_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree_SS.lib)
+BLOCK_LIBS_TT_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree_TT.lib)
 BLOCK_LIBS_FF_mrt := $(abspath build/mrt_subtree/pnr/mrt_subtree_FF.lib)
 
 # Hold repair's own option: ends that meet the level's margin get no further padding
@@ -29,7 +30,8 @@ define pnr_run
 	@cd build/$(1)/pnr && /usr/bin/env LEVEL=$(1) RESULTS=$(abspath build/$(1)/pnr) FLOW_DIR=$(abspath flow) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) NETLIST=$(abspath $(NETLIST_$(1))) \
 	  SDC=$(abspath $(SDC_$(1))) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SS="$(BLOCK_LIBS_SS_$(1))" \
-	  BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
+	  BLOCK_LIBS_TT="$(BLOCK_LIBS_TT_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" \
+	  HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
 	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath flow/$(3)) > logs/$(2).log 2>&1 \
 	  || { tail -n 30 logs/$(2).log; exit 1; }
 	@tail -n 1 build/$(1)/pnr/logs/$(2).log
@@ -105,7 +107,8 @@ $(1)-pictures: build/$(1)/pnr/6_groute.odb flow/placement_map.py flow/congestion
 	  || { tail -n 20 build/$(1)/pnr/logs/pictures.log; exit 1; }
 endef
 
-PNR_BLOCK_VIEWS_mrt := build/mrt_subtree/pnr/mrt_subtree.lef build/mrt_subtree/pnr/mrt_subtree_SS.lib build/mrt_subtree/pnr/mrt_subtree_FF.lib
+PNR_BLOCK_VIEWS_mrt := build/mrt_subtree/pnr/mrt_subtree.lef build/mrt_subtree/pnr/mrt_subtree_SS.lib \
+	build/mrt_subtree/pnr/mrt_subtree_TT.lib build/mrt_subtree/pnr/mrt_subtree_FF.lib
 PNR_BLOCK_GDS_mrt := build/mrt_subtree/final.gds
 
 $(eval $(call pnr_level,mrt_subtree))
