@@ -4,9 +4,9 @@ set start_db $::env(START_DB)
 file mkdir $results/reports
 
 proc load_start {} {
-  global start_db platform
+  global start_db platform timing_corners
   read_db $start_db
-  read_libraries {SS FF}
+  read_libraries $timing_corners
   read_constraints 1
   set_layout_rules
   free_flow_ports
@@ -212,7 +212,9 @@ proc largest_move {before} {
   return $largest
 }
 
-# Database, DEF, netlist and parasitics of the ECO; fill must be in place and supplies joined
+# Database, DEF, netlist and parasitics of the ECO; fill must be in place and supplies joined. The
+# layout goes out before extraction, which drops the router's patches, and timing is then read on
+# the extracted wires.
 proc save_eco {stage} {
   global results platform
   write_db $results/$stage.odb
@@ -222,6 +224,7 @@ proc save_eco {stage} {
   # The kit has one set of extraction rules, so one SPEF serves every corner
   extract_parasitics
   write_spef $results/$stage.spef
+  extract_parasitics -for_timing
 }
 
 # Whether a round is needed: data slew within the margin of the B0 limit, capacitance and fanout
@@ -277,7 +280,6 @@ proc repair_round {slew_margin hold_margin} {
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   connect_supplies
   check_placement
-  extract_parasitics -for_timing
   set summary [format "eco: %d added, %d removed, %d resized, %d moved, largest move %.2f um" \
     [llength [dict get $changes added]] [llength [dict get $changes removed]] \
     [llength [dict get $changes resized]] [llength [dict get $changes moved]] [largest_move $before]]

@@ -16,6 +16,5 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
   exit
 }
 repair_round $slew_margin $hold_margin
-
-report_figures b0
 save_eco 9_eco
+report_figures b0

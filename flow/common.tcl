@@ -41,7 +41,11 @@ proc corner_libraries {corner} {
   return $libs
 }
 
-# SS alone before the tree; SS and FF once hold is repaired
+# SS alone before the tree; every corner that sign-off times once hold is repaired. The port budgets
+# count from the register nearest the mean clock arrival at all loaded corners, so with TT left out
+# the flow took another reference than sign-off, 4.8 ps away at FF.
+set timing_corners {SS TT FF}
+
 proc read_libraries {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}[string tolower $corners]

@@ -1,6 +1,6 @@
 # Clock tree from the level's clock pins, RAM clock pins hung on the register tree, repair
 source $::env(FLOW_DIR)/common.tcl
-load_stage 4_place {SS FF}
+load_stage 4_place $timing_corners
 read_constraints 0
 set_layout_rules
 free_flow_ports

@@ -1,6 +1,6 @@
 # Fillers, the final database and DEF, and timing on extracted wires
 source $::env(FLOW_DIR)/common.tcl
-load_stage 7_route {SS FF}
+load_stage 7_route $timing_corners
 read_constraints 1
 set_layout_rules
 

@@ -1,6 +1,6 @@
 # Global route: congestion, then timing repair on the routed estimates
 source $::env(FLOW_DIR)/common.tcl
-load_stage 5_cts {SS FF}
+load_stage 5_cts $timing_corners
 read_constraints 1
 set_layout_rules
 free_flow_ports

@@ -11,7 +11,7 @@ if {[dict get $gate wns] < $route_gate_wns} {
   error "route: setup misses by [dict get $gate wns] at global route, beyond $route_gate_wns"
 }
 
-load_stage 6_groute {SS FF}
+load_stage 6_groute $timing_corners
 read_constraints 1
 set_layout_rules
 free_flow_ports
