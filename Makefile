@@ -52,21 +52,37 @@ early: build/mrt_subtree/pnr/4_place.odb build/mrt/synth/synth.v
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of A0 and B0: the partitions first, since each top's run reads its partition's passing
-# run, each revision's pair side by side. SIGNOFF_FLAGS takes --record or --release, one at a
-# time, since sign-off refuses to record in a release run.
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+# Sign-off of A0 and B0 from the built layouts: record runs, then release runs, then the project's
+# own checks and the hand-off views. Each top's run reads its partition's record run, and each
+# release run compares its figures with the record, so the runs follow that order and make runs
+# what is ready side by side. Sign-off refuses to record in a release run.
+SIGNOFF_CONFIGS := mrt_subtree mrt_subtree-b0 mrt mrt-b0
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_JOBS ?= 3
+RECORD_RUNS := $(SIGNOFF_CONFIGS:%=signoff-record-%)
+RELEASE_RUNS := $(SIGNOFF_CONFIGS:%=signoff-release-%)
 
-signoff: gds views b0
-	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; for configs in "mrt_subtree mrt_subtree-b0" "mrt mrt-b0"; do \
-	  pids=""; \
-	  for config in $$configs; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config \
-	      > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for config in $$configs; do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
-	done; \
-	$(MAKE) checks checks-b0 || status=1; exit $$status
+.PHONY: signoff signoff-inputs $(RECORD_RUNS) $(RELEASE_RUNS)
+
+signoff:
+	$(MAKE) signoff-inputs
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(RELEASE_RUNS) checks checks-b0 handoff
+
+# Every layout and view that the four configurations read, the partition's TT views included
+signoff-inputs: gds views b0
+
+# One run of a configuration: $(call signoff_run,CONFIG,FLAGS,FOLDER). It passes on SIGNOFF PASS only.
+define signoff_run
+	@mkdir -p $(dir $(3))
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out $(3) > $(3).log 2>&1; status=$$?; \
+	  tail -n 1 $(3).log; test $$status = 0 && tail -n 1 $(3).log | grep -q '^SIGNOFF PASS'
+endef
+
+$(RECORD_RUNS): signoff-record-%:
+	$(call signoff_run,$*,--record,$(SIGNOFF_OUT)/$*)
+
+$(RELEASE_RUNS): signoff-release-%: signoff-record-%
+	$(call signoff_run,$*,--release,$(SIGNOFF_OUT)/release/$*)
+
+signoff-record-mrt: signoff-record-mrt_subtree
+signoff-record-mrt-b0: signoff-record-mrt_subtree-b0
