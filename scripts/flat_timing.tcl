@@ -90,4 +90,28 @@ puts [format "FIGURE flat_%s_%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps 
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail "flat timing misses in $mode at $corner"
 }
+
+# Data transitions against the revision's limit (160 ps at A0, 120 ps at B0) across the whole
+# hierarchy. Pins under the 80 ps clock limit are counted apart: sign-off's clock checks judge the
+# tree, and the clock ports' own wires are timed here with the modelled port driver.
+with_output_to_variable report {report_check_types -max_slew -violators}
+set data_misses {}
+set clock_misses {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+    if {$limit <= 80.0} {
+      lappend clock_misses "$pin $slew"
+    } else {
+      lappend data_misses "$pin $slew"
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    fail "unparsed line in the slew report: $line"
+  }
+}
+puts $report
+puts [format "FIGURE flat_%s_%s data_slew_misses %d clock_slew_misses %d (%s)" $mode $corner \
+  [llength $data_misses] [llength $clock_misses] [join $clock_misses ", "]]
+if {[llength $data_misses] > 0} {
+  fail "[llength $data_misses] pins over their data transition limit in $mode at $corner: [lrange $data_misses 0 4]"
+}
 puts "PASS flat timing $mode $corner"
