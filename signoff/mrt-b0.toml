@@ -22,7 +22,8 @@ gds = "build/mrt/eco/final.gds"
 [frozen]
 start = "build/mrt/pnr/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "B0 changes hold and slew repair only; pins, outline, clock tree and logic are those of A0"
+layers = ["M8", "M9"]
+reason = "B0 changes hold and slew repair only; pins, outline, clock tree, logic and the power-only layers are those of A0"
 
 [[macro]]
 name = "fakeram7_64x256"
