@@ -29,6 +29,11 @@ check-utilization:
 check-channels:
 	$(call layout_check,channels.tcl,$(LAYOUT_DEF_mrt),$(CHECK_BLOCK_LEFS_mrt))
 
+# Room for B0's hold cells beside each queue RAM's pin face, a report only
+.PHONY: report-pin-face-room-mrt_subtree report-pin-face-room-mrt
+report-pin-face-room-mrt_subtree report-pin-face-room-mrt: report-pin-face-room-%:
+	$(call layout_check,pin_face_room.tcl,$(LAYOUT_DEF_$*),$(CHECK_BLOCK_LEFS_$*))
+
 # Hold buffers: A0 is measured as the baseline, B0 is held to the specification's 10% of cell area
 .PHONY: check-hold-mrt_subtree check-hold-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt
 check-hold-mrt_subtree check-hold-mrt: check-hold-%:
