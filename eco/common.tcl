@@ -121,6 +121,26 @@ proc report_figures {label} {
   report_checks -path_delay max -group_path_count 3 -corner ss >> $results/reports/eco_$label.rpt
 }
 
+# The ECO stage fails unless the repaired layout meets setup and hold at SS and FF and B0's data slew
+proc require_closed {} {
+  global data_slew_limit
+  set misses {}
+  foreach corner {ss ff} {
+    if {[worst_slack -max -corner $corner] < 0} {
+      lappend misses "setup at $corner"
+    }
+    if {[worst_slack -min -corner $corner] < 0} {
+      lappend misses "hold at $corner"
+    }
+  }
+  if {[lindex [data_slew] 0] > $data_slew_limit} {
+    lappend misses "data slew"
+  }
+  if {[llength $misses] > 0} {
+    error "eco: the repaired layout misses [join $misses {, }]"
+  }
+}
+
 # Counts of what a repair did, against the snapshot taken before it
 proc compare_snapshot {before} {
   set after [cell_snapshot]

@@ -17,3 +17,4 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
 repair_round $slew_margin $hold_margin
 save_eco 9_eco
 report_figures b0
+require_closed

@@ -26,6 +26,10 @@ check-slvt-mrt_subtree check-slvt-mrt: check-slvt-%:
 check-utilization:
 	$(call layout_check,utilization.tcl,$(LAYOUT_DEF_mrt_subtree))
 
+.PHONY: check-utilization-b0
+check-utilization-b0:
+	$(call layout_check,utilization.tcl,$(B0_DEF_mrt_subtree))
+
 check-channels:
 	$(call layout_check,channels.tcl,$(LAYOUT_DEF_mrt),$(CHECK_BLOCK_LEFS_mrt))
 
@@ -177,6 +181,6 @@ check-b0-bars:
 
 # The B0 ECO's own checks on both levels
 .PHONY: checks-b0
-checks-b0: check-b0-bars check-eco-cases check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
+checks-b0: check-b0-bars check-eco-cases check-utilization-b0 check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
 	check-slvt-b0-mrt check-flat-timing-b0 check-port-buffers-b0 eq-b0-mrt_subtree eq-b0-mrt check-scan-b0-mrt_subtree \
 	check-scan-b0-mrt
