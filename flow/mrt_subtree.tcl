@@ -23,7 +23,7 @@ set egress_free_tracks_min 200
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.3}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.7}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
 set supply_pin_layer M6
 
