@@ -7,8 +7,8 @@ hold_frozen
 report_figures a0
 
 # The partitions' views already hold their own margin, so the top keeps 1 ps of hold in hand, as
-# its A0 flow does
-set slew_margin 5
+# its A0 flow does, and 10% of the slew limit, as the partition does
+set slew_margin 10
 set hold_margin 1
 if {[info exists ::env(ECO_DRY_RUN)]} {
   plan_round $slew_margin $hold_margin

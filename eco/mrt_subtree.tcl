@@ -6,10 +6,10 @@ load_start
 hold_frozen
 report_figures a0
 
-# Hold inside the partition reads 4 ps worse in flat timing across the hierarchy than alone, and the
-# flow's extraction reads slew higher than sign-off's, so the ECO keeps 4 ps of hold and 5% of the
-# slew limit in hand, as the A0 flow does against A0's targets.
-set slew_margin 5
+# Hold inside the partition reads 4 ps worse in flat timing across the hierarchy than alone, so the
+# ECO keeps 4 ps of hold in hand, as the A0 flow does. The repair judges the nets that it makes on
+# estimated wires, which read up to 8.6 ps more once routed, so it keeps 10% of the slew limit.
+set slew_margin 10
 set hold_margin 4
 if {[info exists ::env(ECO_DRY_RUN)]} {
   plan_round $slew_margin $hold_margin
