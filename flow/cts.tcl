@@ -21,6 +21,29 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
+# Each clock port's root buffer stands beside its pin. The tree builder puts it among the sinks, so
+# the port's own wire ran up to 60 um and its transition, timed from the modelled port driver, read
+# 122 ps in the partition against B0's 120 ps, on a net that B0 must leave as it is.
+set core [$block getCoreArea]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $port drives [llength $loads] pins, expected its root buffer alone"
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+}
+
 # Nets of the tree below a net, through its buffers but not its clock gates
 proc clock_tree_nets {root} {
   set found {}

@@ -62,6 +62,7 @@ set place_with_layer_adjustments 0
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_ports {clk reg_clk}
 set clock_max_slew 70
 set clock_max_skew 25
 # Repair margins beyond A0's targets, derived in the plan
