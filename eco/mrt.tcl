@@ -6,10 +6,10 @@ load_start
 hold_frozen
 report_figures a0
 
-# The partitions' views already hold their own margin, so the top keeps 1 ps of hold in hand, as
-# its A0 flow does, and 10% of the slew limit, as the partition does
+# Sign-off read the top's B0 hold up to 2.8 ps below the ECO's own figure (+1.1 against +3.9 ps at
+# FF), so the top keeps 3 ps of hold in hand, and 10% of the slew limit, as the partition does
 set slew_margin 10
-set hold_margin 1
+set hold_margin 3
 if {[info exists ::env(ECO_DRY_RUN)]} {
   plan_round $slew_margin $hold_margin
   exit

@@ -21,10 +21,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
-# Each clock port's root buffer stands beside its pin. The tree builder puts it among the sinks, so
-# the port's own wire ran up to 60 um and its transition, timed from the modelled port driver, read
-# 122 ps in the partition against B0's 120 ps, on a net that B0 must leave as it is.
-set core [$block getCoreArea]
+# A buffer beside each clock port's pin drives the tree's root buffer where the tree builder put it,
+# among its sinks. Without it the port's own wire ran tens of um, and timed from the modelled port
+# driver it read 122.5 ps in the partition against B0's 120 ps, on a net that B0 must leave alone.
+# Moving the root buffer to the pin instead stretched its own output net to 82 ps at the next
+# level, over the 80 ps clock limit.
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   set loads {}
@@ -38,10 +39,13 @@ foreach port $clock_ports {
   }
   set root [[lindex $loads 0] getInst]
   set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xCenter], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max([$pin yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
+  set core [$block getCoreArea]
+  set x [expr {min(max(double([$pin xCenter]) / $dbu, double([$core xMin]) / $dbu + 1.0), double([$core xMax]) / $dbu - 2.0)}]
+  set y [expr {min(max(double([$pin yCenter]) / $dbu, double([$core yMin]) / $dbu + 1.0), double([$core yMax]) / $dbu - 2.0)}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [$root getName]/A] \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port]
+  set_dont_touch $buffer
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
 }
 
 # Nets of the tree below a net, through its buffers but not its clock gates

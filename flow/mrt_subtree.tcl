@@ -41,7 +41,7 @@ set scan_strip 5.4
 # Placement
 set fork_buffer_cell BUFx4f_ASAP7_75t_L
 set fork_buffer_offset 4.5
-set fork_buffer_padding 2
+set fork_buffer_padding 3
 set flow_free_ports {scan_en}
 set place_density 0.62
 set place_with_layer_adjustments 1
@@ -64,6 +64,6 @@ set ram_clock_wire_cost 0.5
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
-set layer_adjustments {M2 0.3 M3 0.1 M4 0.05 M5 0.05 M6 0.1}
+set layer_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.05 M6 0.1}
 set route_gate_wns -25
 set route_overflow_limit 0
