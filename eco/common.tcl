@@ -35,10 +35,18 @@ proc frozen_cells {} {
   return $frozen
 }
 
+# They are also locked in place: a repair once shifted a flip-flop by a site beside a buffer it
+# inserted, which no legalization step had been allowed to move.
 proc hold_frozen {} {
+  global frozen_locked
   set names {}
+  set frozen_locked {}
   foreach inst [frozen_cells] {
     lappend names [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend frozen_locked $inst
+    }
   }
   set_dont_touch [get_cells $names]
   set clock_nets {}
@@ -234,9 +242,10 @@ proc largest_move {before} {
 
 # Database, DEF, netlist and parasitics of the ECO; fill must be in place and supplies joined. The
 # layout goes out before extraction, which drops the router's patches, and timing is then read on
-# the extracted wires.
+# the extracted wires. Frozen cells get back the placement status that A0 gave them.
 proc save_eco {stage} {
-  global results platform
+  global results platform frozen_locked
+  unlock $frozen_locked
   write_db $results/$stage.odb
   write_def $results/$stage.def
   write_verilog $results/$stage.v
