@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it. Each row gives the failing case, its severity, what was done
 and the bench run or flow run that covers it. Rows 14 to 16 came from a second reading of
-the plan, and rows 17 to 21 from the review of the changed top floorplan, in which every
-egress port gets a buffer in a column along the die edge. Bench runs are named by their plusargs (``test=NAME``).
+the plan, rows 17 to 21 from the review of the changed top floorplan, in which every
+egress port gets a buffer in a column along the die edge, and rows 22 to 27 from the
+review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
+band comes from its ECO alone. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +120,10 @@ egress port gets a buffer in a column along the die edge. Bench runs are named b
      - With only the A0 hold margin at the SRAM inputs, B0's extra 5 ps of hold
        uncertainty could need about 1,100 changes in a partition against the 840 allowed.
      - minor
-     - A0 repairs hold with 10 ps of margin and slew to 110 ps, as the plan derives.
-       Figures on SRAM paths rest on a typical-only model and are estimates.
+     - Withdrawn (row 22). Release 1.0 repaired A0 with 10 ps of hold margin and slew to
+       112 ps, which put B0's guard band into A0. A0 now repairs to its own targets, and
+       B0's cell count is kept small by structure and room (rows 23 to 27). Figures on
+       SRAM paths rest on a typical-only model and are estimates.
      - The B0 ECO run's cell counts against 3% per level.
    * - 14
      - The top's IR-drop run loads its mesh with only its own three SRAMs and 13,000
@@ -190,3 +194,61 @@ egress port gets a buffer in a column along the die edge. Bench runs are named b
      - The plan names the exception. The top's egress budgets count from the mean clock
        arrival at the partition's registers, as sign-off measures port budgets.
      - The top's sign-off timing (port budgets) on runs L11 and L13 (S5, R3).
+   * - 22
+     - Release 1.0's layouts reach B0's targets unchanged (hold at FF with 10 ps +9.2 and
+       +8.9 ps, worst slew 108.8 and 96.3 ps), so A0 carries B0's guard band, the ECO
+       touches no cell, and sign-off's frozen check stops on a layout compared with
+       itself.
+     - serious
+     - A0 repairs hold 4 ps (partition) and 1 ps (top) beyond 5 ps and slew to 152 ps,
+       margins measured against sign-off and flat timing, and hold repair pads only the
+       ends that miss them. No B0 figure sets an A0 margin.
+     - A0 sign-off of both levels (runs/release_1_1.rst), then the B0 ECO: 115 cells in the
+       partition on L18, where the frozen check compares and passes; at the top 67 and 1
+       cells on the two layouts before L19, and none on L19 (row 26).
+   * - 23
+     - Each node's head register writes both branch queues, so the partition has 768 nets
+       with two 5 fF queue pins 46.8 um or more apart. Repaired only as far as A0 needs,
+       they land between 120 and 150 ps at SS, and B0 would need at least 768 changes
+       against its budget before any hold end.
+     - serious
+     - Placement puts one BUFx4f at each fork (768 in the partition, 256 at the root),
+       and the dry run of the ECO records B0's expected work on each A0 database against
+       the level's budget.
+     - ``make b0-plan`` on L18 and L19 (99 and 0 cells planned against 637 and 557), and
+       the B0 ECO's cells touched.
+   * - 24
+     - A delay cell on a queue pin with 5 um of wire reaches 114 ps, and ahead of an 18 fF
+       fork about 320 ps. A 5 ps step needs one cell per end whatever its delay, so larger
+       delay saves nothing and breaks B0's slew.
+     - serious
+     - The ECO uses no delay cell (the kit's list of cells not to use keeps them out),
+       strong buffers stand at the forks, and the ECO's round is timed for SS slew and
+       setup with the new loads before it is kept.
+     - B0 sign-off slew (120 ps bar) and setup, flat timing's data slew count under the B0
+       constraints, and the ECO's change list (eco_changes.rpt).
+   * - 25
+     - A frozen table that keeps placement fails on every legal move and on fill taken
+       out, and one that keeps the grid's layers of the partition (M1, M2, M5, M6) also
+       holds every signal wire on them, so the first rerouted net fails.
+     - serious
+     - The frozen tables keep ports, pins, pin order, outline, clock tree and logic, and
+       at the top the power-only layers M8 and M9. The ECO check holds macros unmoved,
+       other cells within 5 um and the supply wires and vias unchanged.
+     - ``make check-eco-mrt_subtree`` and ``check-eco-mrt``, and ``make check-eco-cases``,
+       which sees the check fail on a moved SRAM and on a moved strap.
+   * - 26
+     - A level that needs no edit has a B0 layout equal to its A0 start, which the frozen
+       check refuses, and the top's levels check then fails on the partition's run.
+     - minor
+     - Each level's ECO stage writes its own B0 database. With A0 at its own margins the
+       partition needs edits on every layout. The top needed 67 and 1 cells on the two
+       layouts before L19 and none on L19, whose B0 run therefore stands open on the frozen
+       check (signoff/pending), with the ECO check standing in.
+     - The B0 sign-off runs of both levels (runs/release_1_1.rst).
+   * - 27
+     - Release 1.0's 56% included about 65 um2 of hold buffers at B0's margins. A0 at its
+       own margins reads less, and B0 adds its cells again.
+     - minor
+     - None. Utilization is measured on both revisions against 56%.
+     - The utilization check on A0 and B0.

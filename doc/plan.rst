@@ -426,7 +426,7 @@ buffer in the column and its short wires.
      - 445 ps
      - The top's 425 ps plus 45 ps for the top's port buffer in the column and its short
        wires. BUFx6f takes 34 ps at SS into 10 fF with a 40 ps input slew (35 ps with
-       5% OCV) by the kit's tables.
+       5% OCV) by the kit's tables. Its hold budget is -20 ps (see A0 repair margins).
    * - up_credit, stat_*
      - out
      - 470 ps
@@ -468,16 +468,120 @@ every rail up to those straps took up to half the vertical tracks of the channel
 the RAM columns, where global routing overflowed. The thinner grid trades some of that
 margin for routing room.
 
-Repair margins toward B0
-~~~~~~~~~~~~~~~~~~~~~~~~
+The M5 pairs start 0.7 um from the core's west edge, so that one pair stands at 36.34 um,
+just inside the first sites of the rows east of the west RAMs' halo, and one at 55.78 um,
+just inside the east rows' ends. With the pairs 0.3 um from the edge, the first one east
+of the west RAMs fell in their halo, where no row reaches it, and the first 2.9 um of
+every west row was fed along its thin rails alone. A clock leaf buffer, a RAM clock buffer
+and the leaf's CRC logic there dropped 0.57% (run A1, runs/a0_own_margins.rst).
 
-B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data slew limit from
-160 ps to 120 ps, and its ECO may touch at most 3% of the routed cells of a level, counted as the ECO check
-counts them, without fill and taps (653 of the partition's 21,780 in run L12, and 522 of
-the top's 17,421 in run L13, whose 2,080 port buffers are fixed). The SRAM's typical view asks 50 ps of hold on every input,
-and a partition has 1,848 SRAM input pins, so a repair that leaves only the A0 margin
-there could need more than 1,100 changes for B0. The A0 flow therefore repairs hold with
-a margin of 10 ps beyond A0's uncertainty, which already covers B0's, and repairs slew
-to 110 ps. The B0 ECO is then left with the paths that the routed parasitics move,
-which the B0 run measures against the 3% limit. The 56% utilization leaves room for
-its buffers.
+Clock ports
+~~~~~~~~~~~
+
+Each clock port drives one BUFx12f beside its pin, which drives the tree's root buffer
+where the tree builder placed it, among its sinks. The port's own wire then stays short:
+timed from the modelled port driver, the partition's clk wire had read 122.5 ps, above
+B0's 120 ps data limit that sign-off applies to it, and the top's clk and reg_clk wires
+90 ps, above the 80 ps clock limit. With the buffer at the pin all three read 79 ps.
+
+A0 repair margins
+~~~~~~~~~~~~~~~~~
+
+A0 is repaired to its own targets, 5 ps of hold uncertainty and 160 ps of data slew. The
+flow's margins beyond them cover only what A0 itself needs, measured against sign-off and
+against flat timing on the layouts that led to release 1.1 (runs/a0_own_margins.rst).
+
+.. list-table:: A0 repair margins
+   :header-rows: 1
+
+   * - Margin
+     - Partition
+     - Top
+     - Measured difference
+   * - Hold beyond 5 ps
+     - 4 ps
+     - 1 ps
+     - Flat timing reads the partition's hold 4.0 ps worse than the partition alone, and
+       sign-off reads its port paths up to 1.9 ps worse than the flow. At the top,
+       sign-off read hold 0.6 ps below the flow, and flat timing reads the top's paths no
+       worse than the top with the partitions' views.
+   * - Slew under 160 ps
+     - 5% (152 ps)
+     - 5% (152 ps)
+     - Sign-off read data slew 10 ps below the flow's extraction (141.7 against
+       151.7 ps), so the 5% only keeps room for nets that the last routes move after the
+       repair.
+
+Hold repair pads only the ends that miss the margin. The router otherwise pads every end
+that meets hold narrowly by another 10 to 15 ps of its own, so release 1.0 carried more
+margin than its flow named.
+
+The flow times SS, TT and FF together once the tree is built. Port budgets count from
+the register whose clock arrival lies nearest the mean at every corner, and with TT left
+out the flow took another register than sign-off, 4.8 ps away at FF.
+
+The egress credit comes to the partition from the top's port buffer column, whose cells
+and nets are fixed, so no hold cell can go on the top's side of that crossing. At FF it
+reaches the partition 19 ps earlier than a budget of 0 with the partition's port driver
+says, so the partition's hold budget for eg_credit is -20 ps and the partition pads these
+paths itself.
+
+Room for the B0 ECO
+~~~~~~~~~~~~~~~~~~~
+
+B0 adds 5 ps of hold uncertainty and lowers the data slew limit to 120 ps by an ECO on the
+routed A0 databases. It may touch 3% of a level's cells as the ECO check counts them,
+without fill and taps: 637 of the partition's 21,245 and 557 of the top's 18,567 on L18 and
+L19 (the top's 2,080 fixed port buffers count). A0 is built so that this stays small, by
+structure and room and not by repairing toward B0's figures.
+
+Shared write data
+    Each node's head register writes both of its branch queues, whose pins stand 46.8 um
+    (the leaf pairs) to 147 um (the third-level pair) apart, with 5 fF at each pin. With
+    only the smallest repairs that meet A0, such a net lands at 120 to 150 ps at SS (design
+    review, row 23), so B0 would need one change on each of the partition's 768 nets. The placement stage puts one BUFx4f at
+    each fork (768 in the partition and 256 at the root), and each queue pin then sees a
+    short branch from a strong driver. The third-level pair's 256 forks gather beside the
+    west pin face, so each fork keeps three free sites on either side.
+
+Room at the pin faces
+    The queue RAMs' input pins are the hold-critical ends. A soft placement band beyond
+    each pin face's halo keeps global placement off the first micron, and 45.6 to
+    60.1 um2 of fill stays within 5 um of each partition RAM's pin face (30.7 to 40.3 um2
+    at the top, ``make report-pin-face-room-LEVEL`` on L18 and L19), enough for some 200
+    buffers at each face. The ECO takes the fill out before it places, and puts it back
+    afterwards.
+
+Routing room
+    Both levels reach global route with no overflow at a gate of 0, so the nets that the
+    ECO touches can be routed again without detours.
+
+Before A0 was frozen, the ECO ran as a dry run (``make b0-plan``) on each A0 database
+under B0's constraints:
+
+.. list-table:: B0's expected work on L18 and L19
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Hold ends below the ECO's target (4 ps, 3 ps) at SS
+     - 0
+     - 0
+   * - Hold ends below the ECO's target at FF
+     - 71 (none at queue RAM pins)
+     - 0
+   * - Nets between the ECO's slew target (108 ps) and 160 ps
+     - 22
+     - 0
+   * - Cells that the repair plans
+     - 99 (26 added, 73 resized)
+     - 0
+   * - Budget and reserve
+     - 637, 538 left
+     - 557, all left
+
+The top needs no change for B0 on L19: with the partition's B0 views its worst hold at FF
+with 10 ps is +4.2 ps and its worst data slew 74.3 ps. On the two layouts before it the
+top's ECO had 67 and 1 ends to mend, at the ingress queue's write-data pins, so whether the
+top needs any B0 cell depends on where its A0 repair happens to leave those ends.

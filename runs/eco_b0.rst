@@ -4,201 +4,152 @@ B0 hold and slew ECO
 B0 adds the aging guard band to A0: 10 ps of hold uncertainty at every corner and a data
 transition limit of 120 ps. The ECO script of each level (``eco/mrt_subtree.tcl``,
 ``eco/mrt.tcl``, run by ``make b0``) reads the routed A0 database under the B0 constraints
-(``constraints/*.b0.*.sdc``), repairs slew and then hold in one round on the extracted
-wires, and routes only the nets whose pins changed.
+(``constraints/*.b0.*.sdc``) with SS, TT and FF loaded, and repairs in one round on the
+extracted wires: slew first (a driver resized or a net's load split), then hold on the
+ends that miss the target, with the fill taken out. New and resized cells are legalized with
+every other cell locked, only the nets they touch lose their wires, and the router wires them
+again. The stage then writes the B0 database and DEF before extraction, and fails unless its
+layout meets setup and hold at SS and FF and 120 ps of data slew. The partition runs first,
+and the top's ECO reads the partition's B0 timing views.
 
-The A0 flow repairs hold to 10 ps beyond A0's uncertainty and slew to 30% under A0's
-160 ps, so both A0 layouts reach B0's targets without change. The ECO keeps 5% of the
-slew limit in hand (114 ps) for the difference between the flow's extraction and
-sign-off's, and 5 ps of hold in the partition (2 ps at the top), since hold inside a
-partition reads a few ps worse in flat timing than alone.
+The partition keeps 4 ps of hold in hand, as its A0 flow does, and the top 3 ps, since
+sign-off read the top's B0 hold up to 2.8 ps below the ECO's own figure. Both keep 10% of
+the 120 ps, since the repair judges the nets it makes on estimated wires, and one read
+122.6 ps once routed against 114 ps planned. The ECO uses no delay cell, since the kit's
+list of cells not to use keeps the HB cells out.
 
-Release layouts (E3 and E4)
----------------------------
+Release 1.1 (E9 and E10)
+------------------------
 
-E3 ran on the partition's layout L12 and E4 on the top's layout L13, built from a clean
-checkout of commit 52161d5 by ``make signoff``. Neither found anything to repair::
+E9 ran on the partition's layout L18 and E10 on the top's L19, in the clean build of release
+1.1 (release_1_1.rst). Both layouts, and both ECO results, are byte for byte those of the
+working build. Their report lines::
 
-    eco: data slew 111.7 ps, hold 9.3 ps, 0 capacitance and 0 fanout misses: nothing to repair
-    eco: data slew 76.6 ps, hold 9.2 ps, 0 capacitance and 0 fanout misses: nothing to repair
+    eco: data slew 125.3 ps, hold 2.0 ps, 0 capacitance and 0 fanout misses: repair
+    eco: 219 nets touched, 168 wires cleared
+    eco: 26 added, 0 removed, 73 resized, 63 moved, largest move 3.29 um
 
-So each B0 database is its A0 database, written again, and the partition's B0 timing
-views are written from it. Sign-off figures are R1 and R3 for A0 and R2 and R4 for B0
-(runs/release_1.rst); the ECO's own figures are from its report on the flow's extraction.
+    eco: data slew 74.3 ps, hold 4.2 ps, 0 capacitance and 0 fanout misses: nothing to repair
 
-.. list-table:: Before and after, release layouts
+In the partition the slew repair took the four nets above 120 ps (125.3 ps at worst) and the
+18 between 108 and 120 ps, and hold repair the 71 ends below 4 ps at FF, none of them at a
+queue RAM. It resized 73 cells, 62 of them the partition's input port buffers and 69 of
+them to BUFx4, and added 26 (24 BUFx2, one BUFx3, one BUFx5). Of the 63 moved cells, 47 are
+resized cells that the legalizer placed again and 16 are unchanged neighbours that the repair
+shifted to make room, 3.29 um at most. Flip-flops, macros and the clock tree are locked for
+the whole round: a first run of this ECO shifted one scan flip-flop by a site, and the ECO
+check failed on it.
+
+The top needed nothing: with the partition's B0 views its worst hold at FF with 10 ps is
++4.2 ps, above the 3 ps target, and its worst data slew 74.3 ps. Its B0 database is written
+by its own ECO stage, and equals A0's. Sign-off's frozen check refuses to compare a layout
+with itself, so the top's B0 run stands open on that check (signoff/pending), and
+``make check-eco-mrt`` stands in. On the two layouts before L19 the top's ECO had 67 and 1
+hold ends to mend, all at the ingress queue's write-data pins (E6 and E8).
+
+.. list-table:: Before and after (ECO figures on its own extraction; sign-off figures from the release 1.1 runs)
    :header-rows: 1
 
    * - Figure
-     - mrt_subtree A0 (L12)
-     - mrt_subtree B0 (E3)
-     - mrt A0 (L13)
-     - mrt B0 (E4)
-   * - Hold WNS at SS with 10 ps, sign-off (ps)
-     - +28.5
-     - +28.5
-     - +31.0
-     - +31.0
-   * - Hold WNS at FF with 10 ps, sign-off (ps)
-     - +9.2
-     - +9.2
-     - +8.9
-     - +8.9
-   * - Endpoints below zero, total hold slack
-     - 0, 0
-     - 0, 0
-     - 0, 0
-     - 0, 0
-   * - Worst data slew, ECO report (ps)
-     - 111.7 (``rebuffer3989/A``)
-     - 111.7
-     - 76.6 (``rebuffer2235/A``)
-     - 76.6
-   * - Worst slew in sign-off at SS (ps)
-     - 108.8 (``rebuffer1161/A``)
-     - 108.8, at most 120
-     - 96.3 (``clkbuf_0_reg_clk/A``)
-     - 96.3, at most 120
-   * - Nets above 120 ps
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Worst setup slack at SS, sign-off (ps)
-     - +157.4
-     - +157.4
-     - +23.9
-     - +23.9
-   * - Flat timing, setup at SS and hold at FF (ps)
+     - mrt_subtree A0 (L18)
+     - mrt_subtree B0 (E9)
+     - mrt A0 (L19)
+     - mrt B0 (E10)
+   * - Hold WNS at SS and FF with 10 ps, ECO (ps)
+     - +10.2, +2.0
+     - +18.0, +4.0
+     - +22.3, +4.2
+     - same layout
+   * - Hold WNS at FF, sign-off, R8 to R11 (ps)
+     - +6.5 (5 ps)
+     - +3.1 (10 ps)
+     - +8.7 (5 ps)
+     - +3.7 (10 ps)
+   * - Worst data slew, ECO, and nets above 120 ps
+     - 125.3 ps, 4
+     - 107.6 ps, 0
+     - 74.3 ps, 0
+     - same layout
+   * - Worst slew at SS, sign-off (ps)
+     - 121.3 (at most 160)
+     - 106.2 (at most 120)
+     - 78.9 (at most 160)
+     - 78.9 (at most 120)
+   * - Setup WNS at SS, sign-off (ps)
+     - +180.7
+     - +180.5
+     - +87.2
+     - +87.2
+   * - Flat timing: setup at SS, hold at FF (ps)
      -
      -
-     - +19.6 and +14.2 (5 ps)
-     - +19.6 and +9.2 (10 ps)
-   * - Cells added, resized, moved
+     - +70.7, +8.6 (5 ps)
+     - +70.3, +4.2 (10 ps)
+   * - Cells added, resized, moved; touched and share (ECO check)
      -
-     - 0, 0, 0 of 21,780 (0%)
+     - 26, 73, 63; 115 of 21,245 (0.541%)
      -
-     - 0, 0, 0 of 17,421 (0%)
+     - 0, 0, 0; 0 of 18,567
    * - Largest move
      -
-     - 0 um
+     - 3.29 um
      -
-     - 0 um
+     - none
    * - Hold-buffer area (share of cell area)
-     - 1.64% (802 cells)
-     - 1.64%
-     - 1.69% (582 cells)
-     - 1.69%
+     - 0.35% (145 cells)
+     - 0.36% (149 cells)
+     - 1.13% (390 cells)
+     - same layout
 
-The B0 layouts equal A0's, so sign-off's frozen check stops with "frozen.start is the
-final layout itself" at both levels. It stands in signoff/pending as a tool row, with
-``make check-eco-mrt_subtree`` and ``make check-eco-mrt`` in its place, and so does the
-top's levels check, which needs the partition's B0 run to say PASS.
+The partition's abstract written from E9 equals A0's byte for byte (``make mrt_subtree-b0``
+compares them), so the top keeps it.
 
-Earlier layouts (E1 and E2)
+Earlier ECOs of release 1.1
 ---------------------------
 
-Run E1 started from the partition's layout L9 and run E2 from the top's layout L10 (both of
-commit 9e3eba2), with E1's timing views. B1 and B2 are their sign-off runs. These layouts
-were superseded by L12 and L13.
-
-E1 found two nets between 114 and 116 ps. The slew repair split the load of one with a new
-buffer (``load_slew7636``) and resized two buffers on the other (``load_slew7363`` to SLVT,
-``rebuffer1623`` to LVT). Three cells of 22,161 were touched and none moved; the router
-rewired 5 nets and moved 123 neighbours' wires (sign-off's ``nets_rerouted``), and its DRC
-report is empty. E2 found nothing to repair, so the top's database was A0's, written again.
-
-.. list-table:: E1, partition (sign-off with 10 ps of hold uncertainty; A0 hold is S3's less 5 ps)
-   :header-rows: 1
-
-   * - Figure
-     - A0 (L9)
-     - B0 (E1)
-   * - Hold WNS at SS and FF (ps)
-     - +28.6, +8.4
-     - +28.6, +8.4
-   * - Worst data slew, ECO report (ps)
-     - 115.6 (``load_slew7419/A``)
-     - 113.2 (``load_slew5408/A``)
-   * - Worst slew in sign-off, SS (ps)
-     - 119 (``clkbuf_0_clk/A``)
-     - 117.9 (``clkbuf_0_clk/A``)
-   * - Worst setup slack, SS (ps)
-     - +168.1
-     - +168.0
-   * - Cells added, resized, moved
-     -
-     - 1, 2, 0 (3 of 22,161, 0.014%)
-   * - Hold-buffer area
-     - 1.59%
-     - 1.59%
-
-The worst slew that sign-off reported on L9 was the clock pin's wire into the tree's root
-buffer, which it times against the data limit. It is part of the frozen clock tree and met
-the B0 limit by 2 ps. On E2 flat timing under the B0 constraints gave setup +34.2 ps at SS
-and hold +27.6 ps at SS and +4.9 ps at FF, and sign-off (B2) read hold +8.1 ps at FF.
-
-Trial rounds
-------------
-
-Since neither level needed hold repair, the repair path was tried once on each of L9 and
-L10 with a hold margin of 12 ps in a scratch folder, and not kept. On the partition it
-inserted 290 hold buffers for 287 endpoints and routed them with no violation (hold at FF
-+12.0 ps). On the top a first trial inserted nothing: hold repair found no room in the
-filled rows, and still removed the wires of the 24 nets it had tried, so that the final
-extraction stopped on 24 open nets (tools/README.rst has the router's messages). The round
-now takes the fill out before any repair, and runs only where the slack or slew asks for
-it, so that a level that meets B0 keeps its fill and wires. The second trial on the top
-inserted 167 hold buffers, resized 3 cells, moved them by 0.54 um at most, and routed
-clean (hold at FF +10.5 ps).
+On L14 and L15 the ECO (E5, E6) added 52 cells and resized 7 in the partition and added 67
+hold buffers at the top, at the ingress queue's write-data pins, and sign-off's frozen check
+compared both with their A0 starts and passed (T9, T10). On L16 and L17 (E7, E8) the
+partition's ECO first failed its own closure check, one new net at 122.6 ps, and with 10% of
+slew in hand added 37 and resized 7; the top added one hold buffer. Those layouts were
+replaced for the partition's static drop and its clock port's wire (a0_own_margins.rst).
 
 Own checks
 ----------
 
-``make checks-b0`` on E3 and E4 passed (excerpts/own_checks_3.txt)::
+``make checks-b0`` holds the rest against the A0 start: ``check-eco-mrt_subtree`` and
+``check-eco-mrt`` (cells touched, largest move, no register added or changed, macros, pins,
+supply wires and vias, clock tree), the B0 constraint bars, the hold-buffer share against
+10%, SLVT, the partition's utilization, flat timing with the B0 constraints (which also
+counts every data transition over 120 ps), port buffers, equivalence of both B0 netlists
+with the RTL, and the scan chains through them. ``make check-eco-cases`` saw the ECO check
+fail on a moved SRAM, on a moved VDD stripe and on a case beyond every limit::
 
-    FIGURE eco_cells_added 0 removed 0 resized 0 moved 0 touched 0 of 21780 (0.000%)
-    FIGURE eco_cells_added 0 removed 0 resized 0 moved 0 touched 0 of 17421 (0.000%)
-    FIGURE hold_buffer_area_pct 1.64 (802 cells, 64.6 of 3939.1 um2)
-    FIGURE flat_func_FF setup_wns_ps 274.7 setup_tns_ps 0.0 hold_wns_ps 9.2 hold_tns_ps 0.0
-    PASS constraints/mrt.b0.func.sdc: hold uncertainty 10.0 ps on clk, reg_clk, data transition 120.0 ps
+    PASS eco_moved_macro_bad fails: FAIL macros unchanged: 1 macros, 1 changed u_ram
+    PASS eco_moved_strap_bad fails: FAIL power grid unchanged: special nets of 83 characters differ
+    PASS eco_beyond_limits_bad fails: FAIL cells touched: 5 of 102 cells, 4.902% (at most 3.0%)
 
-Each failed once on a bad input in tests/cases: ``eco_beyond_limits_bad.def`` against
-``eco_start.def`` fails all eight ECO limits (``eco_within_limits_good.def`` passes),
-``hold_buffers_over_limit_bad.def`` fails the hold-buffer share (11.11%), the constraints
-``mrt_hold_40ps_bad`` fail flat timing (hold -25.1 ps at FF) and the B0 bars, and the A0
-functional SDC fails the B0 bars (5 ps, 160 ps)::
+Flat timing with the B0 constraints on the A0 layouts fails, as it must::
 
-    FAIL cells touched: 5 of 102 cells, 4.902% (at most 3.0%)
-    FAIL largest move: 6.000 um, u_3 (at most 5.0 um)
-    FAIL no register added: 1 added r_2
-    FAIL hold buffers take 11.11% of cell area, above 10%
+    FAIL 184 pins over their data transition limit in func at SS: {u_subtree0/rebuffer2229/A 151.74} ...
     FAIL flat timing misses in func at FF
-    FAIL constraints/mrt.func.sdc: clk hold uncertainty 5 ps, B0 needs 10.0
 
-The partition's abstract written from the B0 layout equals A0's byte for byte (``make
-mrt_subtree-b0`` compares them). Equivalence of both B0 netlists with the RTL gave
-EQUIVALENT (``make eq-b0-mrt_subtree eq-b0-mrt``), and the scan chains shift through both.
+Release 1.0's empty ECO
+-----------------------
 
-Sign-off
---------
-
-B1 (partition, E1) gave SIGNOFF PASS, with the frozen check comparing E1 with L9
-(``cells_added=1 cells_removed=0 cells_resized=2 cells_moved=0 nets_rerouted=123``). B2
-(top, E2) stopped the frozen check with "frozen.start is the final layout itself", as R2
-and R4 do on the release layouts.
-
-A trial configuration with A0's SDCs (5 ps) and B0 clock entries of 10 ps still passed the
-sdc check's uncertainty items. The locked limits give every clock of each mode its bar, the
-first entry that matches binds, and a later named entry only tightens an entry whose name
-and modes are both ``*``, so the B0 configurations cannot raise that bar. The 10 ps and the
-120 ps therefore stand in the B0 SDCs alone, which timing and slew read (the slew items say
-``at most 0.12``), and ``make check-b0-bars`` holds those SDCs to them.
+Release 1.0 repaired A0 with 10 ps of hold margin and slew to 112 ps, B0's own figures, and
+the router padded every narrow hold end by a further 10 to 15 ps of its own. Its ECO (E3 and
+E4 on L12 and L13) found nothing to repair at either level (hold at FF with 10 ps +9.3 and
++9.2 ps, worst slew 111.7 and 76.6 ps), so each B0 layout equalled A0's and sign-off's frozen
+check stopped with "frozen.start is the final layout itself". That ECO was replaced by the one
+above once A0 was rebuilt at its own margins (a0_own_margins.rst). Earlier trials on L9 and
+L10 had run the hold path once with a 12 ps margin (290 and 167 hold buffers, routed clean),
+which found that hold repair needs the fill out first.
 
 Not checked
 -----------
 
-* The reset simulation runs on the synthesized netlists, which B0 does not change, and
-  was not run on the B0 layouts.
-* Neither release layout needed hold repair, so the hold path of the round has run only in
-  the trials, on the earlier layouts L9 and L10.
+* The reset simulation runs on the synthesized netlists, which B0 does not change, and was
+  not run on the B0 layouts.
+* Sign-off's DRC samples windows of each layout; the whole KLayout deck was not run on the
+  B0 GDS.
