@@ -1,3 +1,51 @@
+Release 1.1
+===========
+
+Release 1.1 of Pupuke-MRT is the code of commit 742b195, with the RTL frozen at commit ca1bb87.
+A0 now tapes out without the aging guard band, and B0 adds it by its ECO alone. The figures
+come from one ``make signoff`` on a clean checkout of commit 742b195: runs R8 to R14
+(runs/release_1_1.rst).
+
+What is signed off
+------------------
+
+* A0, both levels: SIGNOFF PASS (R8, R10) and the release check (R12, R14).
+* B0, mrt_subtree: SIGNOFF PASS (R9) and the release check (R13), with sign-off's frozen
+  check comparing the B0 layout with its A0 start.
+* B0, mrt: not signed off by the command. Its ECO found nothing to repair on this layout
+  (hold at FF with 10 ps +3.7 ps in sign-off, data slew 78.9 ps), so its B0 layout equals
+  A0's and the frozen check refuses to compare a layout with itself. Every other check of
+  its run passed (R11, SIGNOFF OPEN on that row), and ``make check-eco-mrt`` stands in.
+
+What changed since 1.0
+----------------------
+
+* A0 is repaired to its own targets: hold 4 ps (partition) and 1 ps (top) beyond 5 ps, and
+  slew to 152 ps, margins measured against sign-off and flat timing (plan, "A0 repair
+  margins"). Hold repair no longer pads ends that already meet the margin.
+* Each node's head register drives its two branch queues through one BUFx4f at the fork
+  (768 in each partition, 256 at the root).
+* A BUFx12f beside each clock pin drives the tree's root buffer, and the partition's M5
+  straps start at the channel's row ends.
+* The layout stages time SS, TT and FF together, so that their port budgets take the same
+  reference register as sign-off.
+* The egress credit's hold budget in the partition is -20 ps, since the top's fixed port
+  buffer column delivers it earlier than the budget of 0 assumed.
+* The B0 ECO touches 115 cells in the partition (26 added, 73 resized, 16 more moved),
+  moves none by more than 3.29 um and adds no flip-flop. ``make b0-plan`` is its dry run.
+* ``make signoff`` runs the record runs, the release runs, the own checks and the hand-off
+  views by itself, and ``make -n signoff`` only prints them.
+* Flat timing counts every data transition against the revision's limit, the ECO check has
+  cases for a moved macro and a moved strap, and the partition's B0 utilization is checked.
+
+Known limits
+------------
+
+* The SRAM has a typical-only timing view, no power model and no layout, so every figure
+  on an SRAM path is an estimate and the SRAM cells are empty in the GDS.
+* The leaf relies on the SRAM holding its read data across write cycles.
+* Sign-off's DRC samples windows of the layout; the whole KLayout deck was not run.
+
 Release 1.0
 ===========
 

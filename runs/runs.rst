@@ -386,6 +386,193 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 17421
      - 2571.3
+   * - L14, A0 at its own margins
+     - c28598b
+     - mrt_subtree
+     - GDS
+     - +175.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 22,755
+     -
+   * - L15, top on L14
+     - c28598b
+     - mrt
+     - GDS
+     - +91.2
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 25,456
+     -
+   * - E5, B0 ECO of L14
+     - c28598b
+     - mrt_subtree
+     - B0 ECO, 59 cells touched
+     - +175.0
+     - 0
+     - +4.6 (10 ps)
+     -
+     - 0
+     - 22,807
+     -
+   * - E6, B0 ECO of L15
+     - c28598b
+     - mrt
+     - B0 ECO, 68 cells touched
+     - +91.2
+     - 0
+     - +1.2 (10 ps)
+     -
+     - 0
+     - 25,523
+     -
+   * - T7 to T10, sign-off of L14, L15, E5, E6 (slack, electrical, frozen)
+     - c28598b
+     - all four
+     - partial, every item passed
+     - +188.8, +97.0
+     - 0
+     - +4.9, +0.6; B0 +0.1, +0.1
+     -
+     -
+     -
+     -
+   * - D1, D2, sign-off of E5 and E6 (placement, routing, DRC, LVS)
+     - c28598b
+     - B0 of both levels
+     - partial, every item passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - A1, first clean make signoff, on L14 and L15
+     - adb8089
+     - mrt_subtree, mrt_subtree-b0
+     - record runs FAIL on static drop (0.57%); top runs not started
+     - +188.8
+     - 0
+     - +4.9
+     -
+     - 0
+     -
+     -
+   * - L16, M5 straps at the row ends
+     - 87c4844
+     - mrt_subtree
+     - GDS
+     - +159.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 22,939
+     -
+   * - L17, top on L16
+     - 87c4844
+     - mrt
+     - GDS
+     - +93.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 25,331
+     -
+   * - T11 to T14, sign-off of L16, L17 and their ECOs E7, E8
+     - 734e4c6
+     - all four
+     - partial, FAIL: B0 partition clk wire 122.5 ps
+     - +179.2
+     - 0
+     - +3.3
+     -
+     -
+     -
+     -
+   * - L18, a buffer beside each clock pin
+     - 231e59c
+     - mrt_subtree
+     - GDS
+     - +167.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 22,859
+     -
+   * - L19, top on L18
+     - 231e59c
+     - mrt
+     - GDS
+     - +81.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,295
+     -
+   * - E9, B0 ECO of L18
+     - 742b195
+     - mrt_subtree
+     - B0 ECO, 99 cells resized or added
+     - +167.4
+     - 0
+     - +3.4 (10 ps)
+     -
+     - 0
+     - 22,885
+     -
+   * - E10, B0 ECO of L19
+     - 742b195
+     - mrt
+     - B0 ECO, nothing to repair
+     - +81.4
+     - 0
+     - +4.2 (10 ps)
+     -
+     - 0
+     - 25,295
+     -
+   * - T17 to T19, sign-off of L18, L19, E9 (slack, electrical, clocks, power, IR, frozen)
+     - 231e59c
+     - mrt_subtree, mrt, mrt_subtree-b0
+     - partial, every item passed
+     - +180.7, +87.2
+     - 0
+     - +6.6, +8.7; B0 +2.9
+     -
+     -
+     -
+     -
+   * - R8 to R11, record runs of L18, E9, L19, E10
+     - 742b195
+     - all four
+     - PASS, PASS, PASS, OPEN (frozen: the top's B0 needs no change)
+     - +180.7, +180.5, +87.2, +87.2
+     - 0
+     - +6.5, +3.1 (10 ps), +8.7, +3.7 (10 ps)
+     -
+     - 0
+     - 21,245, 21,271, 18,567, 18,567
+     - 3,852.2, 3,856.1, 2,690.9, 2,690.9
+   * - R12 to R14, release checks of L18, E9, L19
+     - 742b195
+     - mrt_subtree, mrt_subtree-b0, mrt
+     - PASS, PASS, PASS
+     - +180.7, +180.5, +87.2
+     - 0
+     - +6.5, +3.1 (10 ps), +8.7
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -400,3 +587,5 @@ Records
 * ``eco_b0.rst``: the B0 ECO of both levels, before and after.
 * ``release_1.rst``: the closing runs of release 1.0.
 * ``partition_global_route.rst``: the causes of the partition's global-route overflow and its fix.
+* ``a0_own_margins.rst``: A0 rebuilt at its own margins (W1 to W3, L14, L15), with the write-data forks.
+* ``release_1_1.rst``: the closing runs of release 1.1.
