@@ -884,7 +884,8 @@ module mrt_tb;
   endfunction
 
   task automatic run_multicast();
-    int blocked;
+    int blocked[4];
+    int partitions[4] = '{0, 1, 2, 3};
     int unsigned start_cells[GROUPS];
 
     note("random multicast with egress backpressure");
@@ -909,9 +910,20 @@ module mrt_tb;
     drain();
     check_all_registers();
 
-    blocked = random.below(GROUPS);
-    note($sformatf("group %0d blocked under broadcast", blocked));
-    crossbar_mode[blocked] = CROSSBAR_HOLD;
+    // One group blocked at each leaf position, each in a partition of its own, so that every
+    // leaf queue position is held to its 32 cells in every run
+    for (int i = 3; i > 0; i--) begin
+      int j = random.below(i + 1);
+      int swap = partitions[i];
+      partitions[i] = partitions[j];
+      partitions[j] = swap;
+    end
+    for (int k = 0; k < 4; k++) begin
+      blocked[k] = 4 * partitions[k] + k;
+      crossbar_mode[blocked[k]] = CROSSBAR_HOLD;
+    end
+    note($sformatf("groups %0d, %0d, %0d and %0d blocked under broadcast", blocked[0], blocked[1], blocked[2],
+                   blocked[3]));
     for (int g = 0; g < GROUPS; g++) begin
       start_cells[g] = group_cells[g];
     end
@@ -921,20 +933,28 @@ module mrt_tb;
     wait_stall(400, 6000);
     for (int g = 0; g < GROUPS; g++) begin
       int received = group_cells[g] - start_cells[g];
-      if (g == blocked) begin
+      int nearest = blocked[0];
+      if (crossbar_mode[g] == CROSSBAR_HOLD) begin
         note($sformatf("blocked group %0d received %0d cells", g, received));
         if (received != EGRESS_FLITS / 4) begin
           fail($sformatf("blocked group %0d received %0d cells on 32 flit credits, expected 8", g, received));
         end
-      end else begin
-        note($sformatf("group %0d received %0d cells before it stalled", g, received));
-        if (received < sibling_minimum(blocked, g)) begin
-          fail($sformatf("group %0d stalled after %0d cells, before the queues for blocked group %0d were full (%0d)",
-                         g, received, blocked, sibling_minimum(blocked, g)));
+        continue;
+      end
+      foreach (blocked[k]) begin
+        if (sibling_minimum(blocked[k], g) < sibling_minimum(nearest, g)) begin
+          nearest = blocked[k];
         end
       end
+      note($sformatf("group %0d received %0d cells before it stalled", g, received));
+      if (received < sibling_minimum(nearest, g)) begin
+        fail($sformatf("group %0d stalled after %0d cells, before the queues for blocked group %0d were full (%0d)",
+                       g, received, nearest, sibling_minimum(nearest, g)));
+      end
     end
-    crossbar_mode[blocked] = CROSSBAR_MIRROR;
+    foreach (blocked[k]) begin
+      crossbar_mode[blocked[k]] = CROSSBAR_MIRROR;
+    end
     drain();
     partition_blocked();
 
@@ -1040,20 +1060,49 @@ module mrt_tb;
         crossbar_grant_edge[g] = PARTITION_OUT_OF_RESET + random.below(10);
       end
     end
+    first_cell_phase();
     test_mode_phase();
     half_cell_and_test_mode_phase();
   endtask
 
-  // A cell counts as sent only when its last flit leaves, and test_mode
-  // withholds in_credit pulses but keeps the credits owed
-  task automatic half_cell_and_test_mode_phase();
-    bit complete;
-    int owed = 4 + random.below(20);
-    int hold = 2 + random.below(10);
+  // The first cell after a core reset, sent on the first ingress credit to groups that hold
+  // credits from the first edge at which the tree counts them, keeps the latency bound
+  task automatic first_cell_phase();
+    for (int round = 0; round < 4; round++) begin
+      logic [15:0] bitmap = round == 0 ? 16'hFFFF : 16'h0001 << random.below(GROUPS);
+      longint unsigned first_edge;
+      int latency = 0;
 
-    note("a broadcast cell stopped after two flits on every group, after a core reset");
-    arbiter_queue.delete();
-    set_crossbars(CROSSBAR_HOLD);
+      arbiter_queue.delete();
+      set_crossbars(CROSSBAR_MIRROR);
+      arbiter_gap_percent = 0;
+      arbiter_flit_gap_percent = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        crossbar_grant_edge[g] = PARTITION_OUT_OF_RESET;
+      end
+      core_reset(16 + random.below(4));
+      send(bitmap);
+      drain();
+      if (model.accepted_first.size() != 1) begin
+        fail($sformatf("bench: %0d cells accepted after the reset, expected 1", model.accepted_first.size()));
+        continue;
+      end
+      first_edge = model.accepted_first.edges[0];
+      for (int g = 0; g < GROUPS; g++) begin
+        if (bitmap[g] && group_first_log[g].size() > 0 && int'(group_first_log[g][0] - first_edge) > latency) begin
+          latency = group_first_log[g][0] - first_edge;
+        end
+      end
+      note($sformatf("first cell after the reset, bitmap 0x%04h, first flit at edge %0d: latency %0d cycles", bitmap,
+                     first_edge - release_edge, latency));
+      if (latency > 31) begin
+        fail($sformatf("first cell after a core reset: latency %0d cycles, more than 31", latency));
+      end
+    end
+  endtask
+
+  // Core reset, then one broadcast cell on two flit credits a group
+  task automatic half_cell();
     core_reset(16);
     for (int g = 0; g < GROUPS; g++) begin
       crossbar_owed[g] = 2;
@@ -1072,6 +1121,24 @@ module mrt_tb;
     for (int g = 0; g < GROUPS; g++) begin
       register_check(ADDR_CELLS_SENT + g);
     end
+  endtask
+
+  // A cell counts as sent only when its last flit leaves, and test_mode
+  // withholds in_credit pulses but keeps the credits owed
+  task automatic half_cell_and_test_mode_phase();
+    bit complete;
+    int owed = 4 + random.below(20);
+    int hold = 2 + random.below(10);
+
+    note("a broadcast cell stopped after two flits on every group, after a core reset");
+    arbiter_queue.delete();
+    set_crossbars(CROSSBAR_HOLD);
+    half_cell();
+
+    // This reset falls two flits into the cell. A flit count kept through it would count one
+    // of the two cells as sent.
+    note("a core reset two flits into the cell, then another cell stopped after two flits");
+    half_cell();
 
     note("the rest of the credits, then the cell counts once");
     for (int g = 0; g < GROUPS; g++) begin
