@@ -171,6 +171,19 @@ check-fault-%: tests/cases/fault_%.patch $(CELL_MODELS)
 	  fi; \
 	  grep -oE '_checker\.sv:[0-9]+: .*' $$folder/sim.log | cut -d' ' -f2- | sort | uniq -c
 
+# Formal runs on two mutants that the bench cannot catch, each against its module on the partition's
+# write phase. Each passes only when its proof holds and its bad input fails.
+MUTANT_PROOFS := mutant_node mutant_queue
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@mkdir -p build/formal
+	@status=0; for proof in $(MUTANT_PROOFS); do \
+	  (cd tests/cases && timeout $(CHECK_TIMEOUT) sby -f --prefix ../../build/formal/$$proof $$proof.sby) \
+	    > build/formal/$$proof.log 2>&1 || status=1; \
+	  grep -E 'DONE|failed assertion' build/formal/$$proof.log | sed 's/^SBY *[0-9:]* //'; \
+	done; exit $$status
+
 # B0's hold uncertainty and data transition in its constraints, which sign-off's locked bars cannot hold
 .PHONY: check-b0-bars
 check-b0-bars:

@@ -1,0 +1,19 @@
+// Clock gate of the kit as a latch and an AND, for formal runs
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
