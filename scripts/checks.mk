@@ -115,7 +115,7 @@ check-port-buffers-b0:
 .PHONY: checks
 checks: check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt \
 	check-utilization check-channels check-hold-mrt_subtree check-hold-mrt check-flat-timing check-port-buffers \
-	check-assertions check-faults
+	check-assertions check-faults check-mutant-proofs
 
 # Node and queue assertions, bound into the RTL beside the bench. Sign-off's own bench may not reach
 # inside the design, so these runs are the project's: every run of both levels' benches on the RTL.
