@@ -180,7 +180,8 @@ cycle after it has received a credit for it, and must send the cell whole.
 The tree counts the credits it has sent and the cells it has received. A cell whose
 first flit arrives while no credit is outstanding is dropped whole, all four flits, and
 sets ERROR.INGRESS_OVERRUN. The dropped cell returns no credit. Framing is kept, so the
-next four flits form the next cell.
+next four flits form the next cell. A credit counts as outstanding from the rising edge
+that ends its pulse, so a first flit sampled at that same edge is already covered by it.
 
 A cell whose bitmap is zero is dropped by the tree after it leaves the ingress buffer,
 and counted in CELLS_DROPPED.
@@ -210,6 +211,22 @@ each egress group sends one flit per cycle. The latency from the rising edge tha
 samples the first flit of a cell at in_data to the rising edge at which the first flit
 of a copy is first presented on eg_data with eg_valid high is at most 31 cycles when
 no other traffic is present and the group holds credits.
+
+Backpressure
+------------
+
+A group that grants no credits holds back only its own cells at first. Every queue in the
+tree holds 32 cells, and a cell waits at a node only while a queue that it needs is full, so
+the other groups keep receiving cells until the queues on the blocked group's path are full
+up to the node where its path and theirs part. Groups 2k and 2k+1 part at a fourth-level
+node, the two pairs of a partition at its third-level node, the two partitions of each half
+at a second-level node, and groups 0 to 7 and 8 to 15 at the root.
+
+For example, with every cell sent to all 16 groups and group b granting only its first 32
+flits, b receives 8 cells and any other group g receives at least 8 + 32(1 + n) cells
+before it stalls. n is 0 when g and b share a fourth-level node, 1 when they share only a
+partition, 2 when they share only a second-level node, and 3 otherwise. Once b grants
+again, every group receives every cell, in order.
 
 Core reset
 ----------
