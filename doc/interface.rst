@@ -438,5 +438,8 @@ its part_index. Its links behave as the top's, with the differences below.
 
 All partition outputs come from flip-flops, eg_valid through an AND with test_mode. The
 partition leaves reset one cycle after the top and starts its credit grant 8 cycles
-after that. Every partition input but rst_n is registered at the partition edge. rst_n
-drives the partition's reset tree directly and has its own budget.
+after that. Since rst_n is synchronous, the partition leaves reset at the first rising
+edge of clk that samples rst_n high (edge 19 under Core reset), and its first up_credit
+pulse is sent in the cycle that begins 8 edges later (edge 27). Every partition input but
+rst_n is registered at the partition edge. rst_n drives the partition's reset tree
+directly and has its own budget.
