@@ -55,6 +55,12 @@ synth = "build/mrt_subtree/synth/synth.v"
 def = "build/mrt_subtree/pnr/8_finish.def"
 gds = "build/mrt_subtree/final.gds"
 
+# The partition's own bench counts for coverage and mutants, but not at a release
+[[extra_bench]]
+top = "mrt_subtree_tb"
+files = ["tb/mrt_model.sv", "tb/mrt_subtree_tb.sv"]
+plusargs = ["+seed=1 +part_index=0", "+seed=2 +part_index=3", "+seed=3 +part_index=1"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
