@@ -2,9 +2,10 @@ Surviving mutants of release 1.1
 ================================
 
 The release runs of 1.1 left five mutants alive in the partition's draw (R12) and one in the
-top's draw (R14). The bench now catches two of them. Formal runs show that two more change no
-output of their module, and the last two only move the partition's credit grant, which the
-top's ports see at most as a later first cell after a core reset, within the specification.
+top's draw (R14). The top's bench now catches two of them. Two more only move the partition's
+credit grant, which the top's ports see at most as a later first cell after a core reset, and a
+bench at the partition's own ports now catches both. Formal runs show that the last two change
+no output of their module.
 
 We read each mutant from sign-off's mutated netlist, since two of them are not what their
 one-line text suggests. Mutant 8 leaves the reset value of head_valid alone and inverts the
@@ -38,12 +39,13 @@ value of read_second_word, reset included. The partition's draw mutates the modu
    * - 90
      - partition, control
      - the partition's grant starts 2 cycles early
-     - changes no port of the top (written argument)
+     - changes no port of the top (written argument), caught by the partition bench,
+       seed=3,part_index=1
    * - 23
      - partition, all
      - the partition's grant starts 8 cycles late
-     - first cells after a core reset leave up to 4 cycles later, within the 31-cycle bound
-       (written argument and measurement)
+     - first cells after a core reset leave up to 4 cycles later at the top (written argument and
+       measurement), caught by the partition bench, seed=3,part_index=1
 
 Mutants the bench now catches
 -----------------------------
@@ -151,13 +153,75 @@ The original gives 21 cycles, and the bound of the interface specification, sect
 Throughput and latency, is 31. The section Partition ports does pin the partition's grant at
 8 cycles after its reset, so both mutants break it at up_credit. That port lies inside the
 top, and the partition's sign-off bench is the top's bench, which may not reach inside the
-design. Only a bench at the partition's own ports could see it, and we wrote none.
+design. Only a bench at the partition's own ports can see it, and the partition bench below
+is that bench.
+
+The partition bench
+-------------------
+
+``tb/mrt_subtree_tb.sv`` drives mrt_subtree alone, as the interface specification describes its
+ports. Sign-off runs it as an extra bench of both partition configurations, with three seeds on
+partitions 0, 3 and 1. Each run resets the partition three times for 16 to 49 cycles, once in
+mid-traffic, and drives noise on up_valid and eg_credit while rst_n is low. Edges are counted
+from the first rising edge that samples rst_n high. After each reset the bench checks that
+up_credit stays low up to edge 7 and is high in every cycle from edge 8 to edge 39, and that it
+never sends more pulses than the 32 granted and one for each cell sent.
+
+About 30 cells go through in each run, with random bitmaps that name at least one of the
+partition's groups, idle cycles between flits, and crossbars that grant 32 flits and return one
+for each flit received. The first cell after the last reset starts at the edge that ends the
+first up_credit pulse, and one crossbar grants from edge 0. Every copy is compared with the
+model's egress copy on its own leaf and in order, the egress group field and the CRC each on
+their own. After each drain the bench checks one up_credit pulse for each cell and the
+stat_sent and stat_crc_error counts. A run takes under 600 cycles.
+
+The interface specification, section Partition ports, now also names the edge of the first
+up_credit pulse, which the earlier text gave only through the top's edges 18 and 26. The RTL
+already sent it there.
+
+Both mutants were first applied by hand to a scratch copy of rtl/ and run in the simulator with
+the three seeds. Every run failed on its first reset and passed on the RTL as it stands. The
+runs with seed 1 on partition 0 fail first with::
+
+    mutant 90: ERROR: cycle 31: up_credit pulse at edge 6 after reset, before the grant, which starts at edge 8
+    mutant 23: ERROR: cycle 33: up_credit low at edge 8 after reset, the 32-cell grant runs from edge 8 to 39
+
+Sign-off's runs of the two mutants, from all flip-flops at one, fail with the same lines at
+cycles 38 and 40 of seed 3 on partition 1. The grant of mutant 90 also ends 2 cycles early, so
+up_credit is low at edges 38 and 39 as well.
+
+Each other check of the bench was seen to fail once on a change of its own in the scratch copy.
+Every change below failed all three seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First line, seed 1 on partition 0
+   * - every queue owes 33 credits after reset
+     - up_credit pulse 33 after reset with 0 cells sent, more than the 32 granted and one per
+       cell read
+   * - a queue returns no credit for a cell read
+     - 32 up_credit pulses after reset for 8 cells, expected the 32 granted and one per cell read
+   * - leaf 1 stamps the group of leaf 0
+     - leaf 1 cell 0: egress group field 0, expected 1
+   * - the leaf keeps the arriving CRC field
+     - leaf 1 cell 0: CRC 0xfea63a66, expected 0xd17e7b06
+   * - stat_sent pulses on every second flit
+     - leaf 0: 12 stat_sent pulses for 6 cells
+   * - up_valid is sampled during reset
+     - leaf 0 cell 0: CRC 0x9ab53e2b, expected 0x3bef826a
+   * - leaf queue 1 is written from the other level-4 node
+     - leaf 1 cell 1: CRC 0xdbb8119a, expected 0x79557807
 
 Figures
 -------
 
-Both runs are ``signoff run CONFIG -j 3 --only lock,design,bench,coverage,mutants`` on the
-files of commit 19084e1, which holds the new tests. The draws are the same as in R12 and R14.
+The runs bench_sub and bench_top are ``signoff run CONFIG -j 3 --only
+lock,design,bench,coverage,mutants`` on the files of commit 19084e1, which holds the new tests
+of the top's bench. Run partition_bench of commit b06125f is the same command with ``-j 4`` on
+the partition's configuration, which now holds the partition bench. The draws are the same as
+in R12 and R14.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +247,13 @@ files of commit 19084e1, which holds the new tests. The draws are the same as in
      - 13 of 13
      - 10.7
      - 99.0%, 100%
+   * - partition_bench, commit b06125f
+     - mrt_subtree
+     - 96.7% (29 of 30)
+     - 100% (20 of 20)
+     - 13 of 13
+     - 10.0
+     - 100%, 100%
    * - R14, commit 742b195
      - mrt
      - 96.7% (29 of 30)
@@ -204,10 +275,20 @@ both ways, because layout runs were using the machine at the same time. No run w
 so both design files keep their ten plusargs. ``make check-assertions`` passed all ten runs
 and ``make check-faults`` all seven patches.
 
+In run partition_bench only mutant 8 survives, which is proved above to change no output of its
+node. Sign-off's bench check runs only the design's own bench, so its items and seconds are those
+of the top's ten runs. The partition bench ran in the coverage and mutant checks, in 0.004 to
+0.015 s a run. Lines reach 100% because idle cycles between flits on the partition's link reach
+the held second flit (rtl/mrt_subtree.sv:138), which the top's link timing never does. At a
+release only the design's own bench counts, and for it alone sign-off gives 93.3% and 95% of
+mutants and 99.0% of lines.
+
 Not checked
 -----------
 
-Gate-level simulation and every other sign-off check were not run on the new bench. The
+Gate-level simulation and every other sign-off check were not run on the new tests of the top's
+bench or on the partition bench, and the B0 configuration of the partition was validated but not
+run. Of the partition bench's checks, only the changes listed above were tried against it. The
 proofs of mutants 8 and 2 cover the module with its partition's phase, and that the phase
 comes from that flip-flop is read from the RTL, not proved. The argument for mutants 90 and 23
 was not run formally. A first form of the queue's proof, with the macro's memory in both

@@ -584,6 +584,17 @@ touch an SRAM rest on its typical-only model and are estimates.
      -
      -
      -
+   * - partition_bench, bench, coverage and mutants with the partition bench
+     - b06125f
+     - mrt_subtree
+     - partial, every item passed; mutants 96.7%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -600,4 +611,4 @@ Records
 * ``partition_global_route.rst``: the causes of the partition's global-route overflow and its fix.
 * ``a0_own_margins.rst``: A0 rebuilt at its own margins (W1 to W3, L14, L15), with the write-data forks.
 * ``release_1_1.rst``: the closing runs of release 1.1.
-* ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch two and why the other four cannot be caught.
+* ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch four, the partition bench, and why the other two cannot be caught.
