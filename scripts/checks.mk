@@ -197,3 +197,19 @@ check-b0-bars:
 checks-b0: check-b0-bars check-eco-cases check-utilization-b0 check-eco-mrt_subtree check-eco-mrt check-hold-b0-mrt_subtree check-hold-b0-mrt check-slvt-b0-mrt_subtree \
 	check-slvt-b0-mrt check-flat-timing-b0 check-port-buffers-b0 eq-b0-mrt_subtree eq-b0-mrt check-scan-b0-mrt_subtree \
 	check-scan-b0-mrt
+
+# The kit's KLayout deck from M1 up on a whole GDS. Its front-end sections (well to V0) run for
+# hours on a partition, so the deck is cut at run time just before its well rules and resumes at
+# its M1 rules. The markers are counted by rule and judged by reading, against sign-off's list.
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_THREADS ?= 4
+
+.PHONY: drc-metal-mrt_subtree drc-metal-mrt
+drc-metal-mrt_subtree drc-metal-mrt: drc-metal-%: build/%/final.gds
+	@mkdir -p build/drc_metal_$*
+	tr -d '\r' < $(DRC_DECK) | awk '/^###[ \t]+WELL/ {skip = 1} /^###[ \t]+M1[ \t]*$$/ {skip = 0} !skip' \
+	  | sed 's/^threads([0-9]*)/threads($(DRC_THREADS))/' > build/drc_metal_$*/metal.lydrc
+	grep -q '^###[ \t]*M1' build/drc_metal_$*/metal.lydrc && ! grep -q '^###[ \t]*WELL' build/drc_metal_$*/metal.lydrc
+	$(KLAYOUT) -b -r build/drc_metal_$*/metal.lydrc -rd in_gds=$(abspath build/$*/final.gds) \
+	  -rd report_file=$(abspath build/drc_metal_$*/markers.lyrdb) > build/drc_metal_$*/drc.log 2>&1
+	$(PYTHON_EXE) scripts/drc_counts.py build/drc_metal_$*/markers.lyrdb | tee build/drc_metal_$*/counts.txt
