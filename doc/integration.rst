@@ -58,8 +58,8 @@ Hand-off views
 
 ``make handoff`` builds the views of A0 and B0 for each level under build/handoff/REV/LEVEL
 from the routed databases. The views are written by the router, one corner per session.
-``make signoff`` builds them too, and release 1.1's were built in its clean run
-(runs/release_1_1.rst).
+``make signoff`` builds them too. Release 1.2's were built in its clean run
+(runs/release_1_2.rst), and equal release 1.1's in layout.
 
 .. list-table::
    :header-rows: 1

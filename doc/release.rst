@@ -1,3 +1,36 @@
+Release 1.2
+===========
+
+Release 1.2 of Pupuke-MRT is the code of commit 483bbcd. Its RTL (frozen at commit ca1bb87),
+constraints and layouts are those of release 1.1, and its layouts equal 1.1's byte for byte.
+The figures come from one ``make signoff`` on a clean checkout of commit 483bbcd: runs R15 to
+R21 (runs/release_1_2.rst). They equal release 1.1's but for the bench's own figures.
+
+What is signed off
+------------------
+
+The same as in release 1.1. A0 of both levels and B0 of the partition give SIGNOFF PASS
+(R15, R17, R16) and pass the release check (R19, R21, R20). B0 of the top stands open on
+sign-off's frozen check (R18), since its ECO needs no change on this layout.
+
+What changed since 1.1
+----------------------
+
+* The top's bench holds one group at each leaf position to its full queues under
+  broadcast, and resets the core two flits into a half-sent cell. It now catches two of
+  release 1.1's six surviving mutants.
+* A bench at the partition's own ports checks its credit grant after every reset and a few
+  cells. It counts for the partition's coverage and mutants in the record runs, and catches
+  the two mutants that only move the grant.
+* ``make check-mutant-proofs`` (part of ``make checks``) proves that the last two survivors
+  change no output of their node and queue.
+* The interface specification states when an ingress credit counts, how far a blocked
+  group holds back the others, and the edge of the partition's first credit after reset.
+
+Its known limits are those of release 1.1, except that the kit's metal and via rules from
+M1 up have now run on the whole partition and broke none that sign-off judges. Its front-end
+rules, and the top's whole layout, were not run.
+
 Release 1.1
 ===========
 

@@ -47,6 +47,15 @@ with itself, so the top's B0 run stands open on that check (signoff/pending), an
 ``make check-eco-mrt`` stands in. On the two layouts before L19 the top's ECO had 67 and 1
 hold ends to mend, all at the ingress queue's write-data pins (E6 and E8).
 
+We also tried the routed A0 database as the frozen start in place of its DEF, in a scratch
+copy of signoff/mrt-b0.toml run with ``--only frozen``. Sign-off's reader cannot open the
+router's database::
+
+    error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+So the DEF stays the start, and no change was made to the top's layout to give the check
+something to compare.
+
 .. list-table:: Before and after (ECO figures on its own extraction; sign-off figures from the release 1.1 runs)
    :header-rows: 1
 

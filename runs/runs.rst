@@ -595,6 +595,28 @@ touch an SRAM rest on its typical-only model and are estimates.
      -
      -
      -
+   * - R15 to R18, record runs of release 1.2 (layouts L18, E9, L19, E10)
+     - 483bbcd
+     - all four
+     - PASS, PASS, PASS, OPEN (frozen: the top's B0 needs no change); mutants 96.7% at both levels
+     - +180.7, +180.5, +87.2, +87.2
+     - 0
+     - +6.5, +3.1 (10 ps), +8.7, +3.7 (10 ps)
+     -
+     - 0
+     - 21,245, 21,271, 18,567, 18,567
+     - 3,852.2, 3,856.1, 2,690.9, 2,690.9
+   * - R19 to R21, release checks of release 1.2
+     - 483bbcd
+     - mrt_subtree, mrt_subtree-b0, mrt
+     - PASS, PASS, PASS
+     - +180.7, +180.5, +87.2
+     - 0
+     - +6.5, +3.1 (10 ps), +8.7
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -611,4 +633,5 @@ Records
 * ``partition_global_route.rst``: the causes of the partition's global-route overflow and its fix.
 * ``a0_own_margins.rst``: A0 rebuilt at its own margins (W1 to W3, L14, L15), with the write-data forks.
 * ``release_1_1.rst``: the closing runs of release 1.1.
+* ``release_1_2.rst``: the closing runs of release 1.2.
 * ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch four, the partition bench, and why the other two cannot be caught.
