@@ -114,7 +114,8 @@ Not checked
   M1 up (the deck without its well, fin, gate, active, select, contact and V0 sections, cut
   at run time) ran to the end on the partition's A0 GDS of release 1.1, whose layout this
   release keeps, in 70 minutes with 4 threads. ``make drc-metal-mrt_subtree`` repeats that
-  run; its cut deck equals the one used, line for line. They left 12,792 markers, all in rules that sign-off's DRC lists as broken by
+  run. Its cut deck equals the one used, line for line, and once committed (f52073e) it gave
+  the same counts on the working build's copy of the same layout, in 54 minutes. They left 12,792 markers, all in rules that sign-off's DRC lists as broken by
   stock blocks too and does not judge:
 
   .. list-table::
