@@ -1,0 +1,4 @@
+# mrt timing views of speed grade 1250: the functional constraints without port drivers
+set ::timing_view 1
+source [file join [file dirname [info script]] mrt.1250.func.sdc]
+unset ::timing_view
