@@ -7,6 +7,10 @@ set flow_dir $::env(FLOW_DIR)
 file mkdir $results/reports
 
 source $flow_dir/$level.tcl
+# A speed grade's own settings, over the level's
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $flow_dir/$level-$::env(GRADE).tcl
+}
 set_thread_count $::env(PNR_THREADS)
 
 proc library_lefs {} {

@@ -136,7 +136,11 @@ free_flow_ports
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin
-repair_timing -setup
+# A level's settings may pass setup repair options of its own
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup {*}$setup_repair_options
 repair_hold $hold_margin
 detailed_placement
 check_placement

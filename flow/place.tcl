@@ -58,7 +58,11 @@ puts "place: [llength $forks] shared write-data nets buffered at their fork"
 # pin face and crowd the horizontal tracks there. Free sites beside each fork spread them.
 set_placement_padding -instances [get_cells $forks] -left $fork_buffer_padding -right $fork_buffer_padding
 
-global_placement -timing_driven -density $place_density
+# A level's settings may pass the timing-driven placer options of its own
+if {![info exists place_timing_options]} {
+  set place_timing_options {}
+}
+global_placement -timing_driven -density $place_density {*}$place_timing_options
 report_stage 4_global_place
 
 source $flow_dir/scan_stitch.tcl

@@ -5,7 +5,7 @@ load_stage 8_finish $corner
 
 # The view constraints leave out the port drivers, which the model writer would add to every arc
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(SDC)] ${level}.view.sdc]
+read_sdc [regsub {\.func\.sdc$} $::env(SDC) .view.sdc]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
