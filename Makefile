@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Speed grade: empty for the 1.06 GHz design, 1250 for the 1.25 GHz grade (make GRADE=1250 ...).
+# A grade builds in a folder of its own, from constraints of its own (LEVEL.GRADE.MODE.sdc) and
+# with its own settings over the level's (flow/LEVEL-GRADE.tcl).
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
+SDC_GRADE := $(if $(GRADE),.$(GRADE))
+export GRADE
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -26,6 +34,8 @@ help:
 	@echo "make bench       design and bench checks of both levels"
 	@echo "make model       Murphi models of the credit link and the node"
 	@echo "make signoff     every level from a clean checkout to GDS and B0, then sign-off"
+	@echo "make signoff-1250  the speed grade 1250 from a clean checkout to GDS, then sign-off"
+	@echo "make GRADE=1250 TARGET  any layout or check target on the speed grade 1250"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -56,7 +66,7 @@ ci:
 # own checks and the hand-off views. Each top's run reads its partition's record run, and each
 # release run compares its figures with the record, so the runs follow that order and make runs
 # what is ready side by side. Sign-off refuses to record in a release run.
-SIGNOFF_CONFIGS := mrt_subtree mrt_subtree-b0 mrt mrt-b0
+SIGNOFF_CONFIGS := $(if $(GRADE),mrt_subtree-$(GRADE) mrt-$(GRADE),mrt_subtree mrt_subtree-b0 mrt mrt-b0)
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 RECORD_RUNS := $(SIGNOFF_CONFIGS:%=signoff-record-%)
@@ -86,3 +96,19 @@ $(RELEASE_RUNS): signoff-release-%: signoff-record-%
 
 signoff-record-mrt: signoff-record-mrt_subtree
 signoff-record-mrt-b0: signoff-record-mrt_subtree-b0
+ifneq ($(GRADE),)
+signoff-record-mrt-$(GRADE): signoff-record-mrt_subtree-$(GRADE)
+endif
+
+# Sign-off of the speed grade 1250 from its own layouts, in the same order: its two configurations,
+# record then release, its own checks and its hand-off views. The 1.06 GHz design is not touched.
+.PHONY: signoff-1250 signoff-grade signoff-inputs-grade
+signoff-1250:
+	$(MAKE) GRADE=1250 signoff-grade
+
+signoff-grade:
+	$(MAKE) signoff-inputs-grade
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(RELEASE_RUNS) checks-grade handoff
+
+# Every layout and view that the grade's configurations read
+signoff-inputs-grade: gds views

@@ -1,14 +1,14 @@
 # The project's own layout checks, read by the router's Tcl on the routed DEF (after tools/pnr.mk)
 
 CHECK_TIMEOUT ?= 900
-LAYOUT_DEF_mrt_subtree ?= build/mrt_subtree/pnr/8_finish.def
-LAYOUT_DEF_mrt ?= build/mrt/pnr/8_finish.def
+LAYOUT_DEF_mrt_subtree ?= $(BUILD)/mrt_subtree/pnr/8_finish.def
+LAYOUT_DEF_mrt ?= $(BUILD)/mrt/pnr/8_finish.def
 CHECK_BLOCK_LEFS_mrt_subtree =
 CHECK_BLOCK_LEFS_mrt = $(BLOCK_LEFS_mrt)
 
 # B0's routed DEF of each level, from the ECO, and the name its hold repair gives new cells
-B0_DEF_mrt_subtree ?= build/mrt_subtree/eco/9_eco.def
-B0_DEF_mrt ?= build/mrt/eco/9_eco.def
+B0_DEF_mrt_subtree ?= $(BUILD)/mrt_subtree/eco/9_eco.def
+B0_DEF_mrt ?= $(BUILD)/mrt/eco/9_eco.def
 HOLD_CELL_PATTERN ?= ^hold[0-9]+$$
 
 # Run a layout check: $(call layout_check,SCRIPT,DEF,BLOCK LEFS,MORE ENVIRONMENT)
@@ -46,6 +46,11 @@ check-hold-mrt_subtree check-hold-mrt: check-hold-%:
 check-hold-b0-mrt_subtree check-hold-b0-mrt: check-hold-b0-%:
 	$(call layout_check,hold_buffers.tcl,$(B0_DEF_$*),$(CHECK_BLOCK_LEFS_$*),HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_AREA_LIMIT_PCT=10)
 
+# A speed grade meets B0's hold uncertainty in its own flow, so its layouts are held to the 10% at once
+.PHONY: check-hold-grade-mrt_subtree check-hold-grade-mrt
+check-hold-grade-mrt_subtree check-hold-grade-mrt: check-hold-grade-%:
+	$(call layout_check,hold_buffers.tcl,$(LAYOUT_DEF_$*),$(CHECK_BLOCK_LEFS_$*),HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_AREA_LIMIT_PCT=10)
+
 # B0's ECO limits against the A0 layout: cells touched, moves, registers, macros, pins, grid and clock tree
 .PHONY: check-eco-mrt_subtree check-eco-mrt check-slvt-b0-mrt_subtree check-slvt-b0-mrt
 check-eco-mrt_subtree check-eco-mrt: check-eco-%:
@@ -61,11 +66,11 @@ check-eco-cases:
 	  && echo "PASS eco_within_limits_good passes" || { echo "FAIL eco_within_limits_good fails"; exit 1; }
 	@for case in $(ECO_CASES_BAD); do \
 	  name=$${case%%:*}; limit=$${case#*:}; \
-	  if python3 scripts/eco_limits.py tests/cases/eco_start.def tests/cases/$$name.def > build/eco_case.log 2>&1; then \
+	  if python3 scripts/eco_limits.py tests/cases/eco_start.def tests/cases/$$name.def > $(BUILD)/eco_case.log 2>&1; then \
 	    echo "FAIL $$name passes"; exit 1; \
 	  fi; \
-	  grep -q "^FAIL $$limit" build/eco_case.log || { echo "FAIL $$name does not fail on $$limit"; exit 1; }; \
-	  echo "PASS $$name fails: $$(grep -m 1 "^FAIL $$limit" build/eco_case.log)"; \
+	  grep -q "^FAIL $$limit" $(BUILD)/eco_case.log || { echo "FAIL $$name does not fail on $$limit"; exit 1; }; \
+	  echo "PASS $$name fails: $$(grep -m 1 "^FAIL $$limit" $(BUILD)/eco_case.log)"; \
 	done
 
 check-slvt-b0-mrt_subtree check-slvt-b0-mrt: check-slvt-b0-%:
@@ -73,21 +78,21 @@ check-slvt-b0-mrt_subtree check-slvt-b0-mrt: check-slvt-b0-%:
 
 # Flat timing of the top with the four partitions' netlists and parasitics, each mode at SS and FF.
 # FLAT_REVISION names the constraints' revision: empty for A0, b0 for the B0 guard band.
-FLAT_NETLISTS ?= build/mrt/pnr/8_finish.v build/mrt_subtree/pnr/8_finish.v
-FLAT_SPEF ?= build/mrt/pnr/8_finish.spef
-FLAT_BLOCK_SPEF ?= build/mrt_subtree/pnr/8_finish.spef
+FLAT_NETLISTS ?= $(BUILD)/mrt/pnr/8_finish.v $(BUILD)/mrt_subtree/pnr/8_finish.v
+FLAT_SPEF ?= $(BUILD)/mrt/pnr/8_finish.spef
+FLAT_BLOCK_SPEF ?= $(BUILD)/mrt_subtree/pnr/8_finish.spef
 FLAT_BLOCK_INSTANCES ?= u_subtree0 u_subtree1 u_subtree2 u_subtree3
 FLAT_REVISION ?=
-FLAT_SDC_PREFIX ?= constraints/mrt$(if $(FLAT_REVISION),.$(FLAT_REVISION))
+FLAT_SDC_PREFIX ?= constraints/mrt$(SDC_GRADE)$(if $(FLAT_REVISION),.$(FLAT_REVISION))
 
 define flat_timing
-	@mkdir -p build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))
+	@mkdir -p $(BUILD)/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  TOP=mrt NETLISTS="$(FLAT_NETLISTS)" SPEF=$(FLAT_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 	    BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" MODE=$$mode SDC=$(FLAT_SDC_PREFIX).$$mode.sdc CORNER=$$corner \
 	    PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_TIMEOUT) $(ROUTER) -exit scripts/flat_timing.tcl \
-	    > build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FIGURE|PASS|FAIL|Error)' build/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log \
+	    > $(BUILD)/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL|Error)' $(BUILD)/checks/flat$(if $(FLAT_REVISION),_$(FLAT_REVISION))/$$mode.$$corner.log \
 	    || { echo "FAIL $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
 endef
@@ -97,20 +102,20 @@ check-flat-timing: $(FLAT_SPEF) $(FLAT_BLOCK_SPEF)
 	$(flat_timing)
 
 check-flat-timing-b0: FLAT_REVISION = b0
-check-flat-timing-b0: FLAT_NETLISTS = build/mrt/eco/9_eco.v build/mrt_subtree/eco/9_eco.v
-check-flat-timing-b0: FLAT_SPEF = build/mrt/eco/9_eco.spef
-check-flat-timing-b0: FLAT_BLOCK_SPEF = build/mrt_subtree/eco/9_eco.spef
-check-flat-timing-b0: build/mrt/eco/9_eco.odb build/mrt_subtree/eco/9_eco.odb
+check-flat-timing-b0: FLAT_NETLISTS = $(BUILD)/mrt/eco/9_eco.v $(BUILD)/mrt_subtree/eco/9_eco.v
+check-flat-timing-b0: FLAT_SPEF = $(BUILD)/mrt/eco/9_eco.spef
+check-flat-timing-b0: FLAT_BLOCK_SPEF = $(BUILD)/mrt_subtree/eco/9_eco.spef
+check-flat-timing-b0: $(BUILD)/mrt/eco/9_eco.odb $(BUILD)/mrt_subtree/eco/9_eco.odb
 	$(flat_timing)
 
 # Port buffers at the top, counting the partitions' own buffer at each of their pins
 .PHONY: check-port-buffers
 check-port-buffers:
-	cd scripts && python3 port_buffers.py --top mrt ../build/mrt/pnr/8_finish.v ../build/mrt_subtree/pnr/8_finish.v
+	cd scripts && python3 port_buffers.py --top mrt ../$(BUILD)/mrt/pnr/8_finish.v ../$(BUILD)/mrt_subtree/pnr/8_finish.v
 
 .PHONY: check-port-buffers-b0
 check-port-buffers-b0:
-	cd scripts && python3 port_buffers.py --top mrt ../build/mrt/eco/9_eco.v ../build/mrt_subtree/eco/9_eco.v
+	cd scripts && python3 port_buffers.py --top mrt ../$(BUILD)/mrt/eco/9_eco.v ../$(BUILD)/mrt_subtree/eco/9_eco.v
 
 .PHONY: checks
 checks: check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt \
@@ -177,11 +182,11 @@ MUTANT_PROOFS := mutant_node mutant_queue
 
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
-	@mkdir -p build/formal
+	@mkdir -p $(BUILD)/formal
 	@status=0; for proof in $(MUTANT_PROOFS); do \
-	  (cd tests/cases && timeout $(CHECK_TIMEOUT) sby -f --prefix ../../build/formal/$$proof $$proof.sby) \
-	    > build/formal/$$proof.log 2>&1 || status=1; \
-	  grep -E 'DONE|failed assertion' build/formal/$$proof.log | sed 's/^SBY *[0-9:]* //'; \
+	  (cd tests/cases && timeout $(CHECK_TIMEOUT) sby -f --prefix ../../$(BUILD)/formal/$$proof $$proof.sby) \
+	    > $(BUILD)/formal/$$proof.log 2>&1 || status=1; \
+	  grep -E 'DONE|failed assertion' $(BUILD)/formal/$$proof.log | sed 's/^SBY *[0-9:]* //'; \
 	done; exit $$status
 
 # B0's hold uncertainty and data transition in its constraints, which sign-off's locked bars cannot hold
@@ -191,6 +196,37 @@ check-b0-bars:
 	    constraints/mrt.b0.func.sdc constraints/mrt.b0.shift.sdc; do \
 	  SDC=$$sdc timeout $(CHECK_TIMEOUT) tclsh scripts/b0_bars.tcl || status=1; \
 	done; exit $$status
+
+# A speed grade's bars in its constraints: B0's hold uncertainty and data transition, the grade's
+# period on the core clock of func and the same bound on every set_max_delay of either mode. The
+# bad case must fail on the period.
+GRADE_PERIOD_1250 := 800
+GRADE_SDCS = $(foreach level,mrt_subtree mrt,$(foreach mode,func shift,constraints/$(level).$(GRADE).$(mode).sdc))
+
+.PHONY: check-grade-bars
+check-grade-bars:
+	@test -n "$(GRADE)" || { echo "FAIL no grade given (make GRADE=1250 check-grade-bars)"; exit 1; }
+	@mkdir -p $(BUILD)
+	@status=0; for sdc in $(GRADE_SDCS); do \
+	  case $$sdc in *.func.sdc) period=$(GRADE_PERIOD_$(GRADE));; *) period=;; esac; \
+	  SDC=$$sdc CORE_CLOCK=clk CORE_PERIOD=$$period MAX_DELAY=$(GRADE_PERIOD_$(GRADE)) \
+	    timeout $(CHECK_TIMEOUT) tclsh scripts/b0_bars.tcl || status=1; \
+	done; \
+	if SDC=tests/cases/grade_bars_bad.sdc CORE_CLOCK=clk CORE_PERIOD=$(GRADE_PERIOD_$(GRADE)) MAX_DELAY=$(GRADE_PERIOD_$(GRADE)) \
+	    tclsh scripts/b0_bars.tcl > $(BUILD)/grade_bars_bad.log 2>&1; then \
+	  echo "FAIL grade_bars_bad passes"; status=1; \
+	elif grep -q "^FAIL.*period" $(BUILD)/grade_bars_bad.log; then \
+	  echo "PASS grade_bars_bad fails: $$(grep -m 1 '^FAIL.*period' $(BUILD)/grade_bars_bad.log)"; \
+	else \
+	  echo "FAIL grade_bars_bad does not fail on the period"; cat $(BUILD)/grade_bars_bad.log; status=1; \
+	fi; exit $$status
+
+# A speed grade's own checks on both levels: the bars, scan shift, four-state reset, SLVT share,
+# utilization, channels, hold buffers against 10% of cell area, flat timing and port buffers
+.PHONY: checks-grade
+checks-grade: check-grade-bars check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt \
+	check-slvt-mrt_subtree check-slvt-mrt check-utilization check-channels check-hold-grade-mrt_subtree \
+	check-hold-grade-mrt check-flat-timing check-port-buffers
 
 # The B0 ECO's own checks on both levels
 .PHONY: checks-b0
@@ -205,11 +241,11 @@ DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_THREADS ?= 4
 
 .PHONY: drc-metal-mrt_subtree drc-metal-mrt
-drc-metal-mrt_subtree drc-metal-mrt: drc-metal-%: build/%/final.gds
-	@mkdir -p build/drc_metal_$*
+drc-metal-mrt_subtree drc-metal-mrt: drc-metal-%: $(BUILD)/%/final.gds
+	@mkdir -p $(BUILD)/drc_metal_$*
 	tr -d '\r' < $(DRC_DECK) | awk '/^###[ \t]+WELL/ {skip = 1} /^###[ \t]+M1[ \t]*$$/ {skip = 0} !skip' \
-	  | sed 's/^threads([0-9]*)/threads($(DRC_THREADS))/' > build/drc_metal_$*/metal.lydrc
-	grep -q '^###[ \t]*M1' build/drc_metal_$*/metal.lydrc && ! grep -q '^###[ \t]*WELL' build/drc_metal_$*/metal.lydrc
-	$(KLAYOUT) -b -r build/drc_metal_$*/metal.lydrc -rd in_gds=$(abspath build/$*/final.gds) \
-	  -rd report_file=$(abspath build/drc_metal_$*/markers.lyrdb) > build/drc_metal_$*/drc.log 2>&1
-	$(PYTHON_EXE) scripts/drc_counts.py build/drc_metal_$*/markers.lyrdb | tee build/drc_metal_$*/counts.txt
+	  | sed 's/^threads([0-9]*)/threads($(DRC_THREADS))/' > $(BUILD)/drc_metal_$*/metal.lydrc
+	grep -q '^###[ \t]*M1' $(BUILD)/drc_metal_$*/metal.lydrc && ! grep -q '^###[ \t]*WELL' $(BUILD)/drc_metal_$*/metal.lydrc
+	$(KLAYOUT) -b -r $(BUILD)/drc_metal_$*/metal.lydrc -rd in_gds=$(abspath $(BUILD)/$*/final.gds) \
+	  -rd report_file=$(abspath $(BUILD)/drc_metal_$*/markers.lyrdb) > $(BUILD)/drc_metal_$*/drc.log 2>&1
+	$(PYTHON_EXE) scripts/drc_counts.py $(BUILD)/drc_metal_$*/markers.lyrdb | tee $(BUILD)/drc_metal_$*/counts.txt
