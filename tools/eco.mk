@@ -4,13 +4,13 @@ SDC_B0_mrt_subtree := constraints/mrt_subtree.b0.func.sdc
 SDC_B0_mrt := constraints/mrt.b0.func.sdc
 
 # The top's ECO reads the partition's B0 timing views over its unchanged abstract
-ECO_BLOCK_LIBS_SS_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_SS.lib)
-ECO_BLOCK_LIBS_TT_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_TT.lib)
-ECO_BLOCK_LIBS_FF_mrt := $(abspath build/mrt_subtree/eco/mrt_subtree_FF.lib)
-ECO_BLOCK_VIEWS_mrt := build/mrt_subtree/eco/mrt_subtree_SS.lib build/mrt_subtree/eco/mrt_subtree_TT.lib \
-	build/mrt_subtree/eco/mrt_subtree_FF.lib \
-	build/mrt_subtree/pnr/mrt_subtree.lef
-ECO_BLOCK_GDS_mrt := build/mrt_subtree/eco/final.gds
+ECO_BLOCK_LIBS_SS_mrt := $(abspath $(BUILD)/mrt_subtree/eco/mrt_subtree_SS.lib)
+ECO_BLOCK_LIBS_TT_mrt := $(abspath $(BUILD)/mrt_subtree/eco/mrt_subtree_TT.lib)
+ECO_BLOCK_LIBS_FF_mrt := $(abspath $(BUILD)/mrt_subtree/eco/mrt_subtree_FF.lib)
+ECO_BLOCK_VIEWS_mrt := $(BUILD)/mrt_subtree/eco/mrt_subtree_SS.lib $(BUILD)/mrt_subtree/eco/mrt_subtree_TT.lib \
+	$(BUILD)/mrt_subtree/eco/mrt_subtree_FF.lib \
+	$(BUILD)/mrt_subtree/pnr/mrt_subtree.lef
+ECO_BLOCK_GDS_mrt := $(BUILD)/mrt_subtree/eco/final.gds
 
 # The top's dry run reads the partition's A0 views, since it judges A0 before any ECO
 PLAN_BLOCK_LIBS_SS_mrt := $(BLOCK_LIBS_SS_mrt)
@@ -23,53 +23,53 @@ ECO_HOLD_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_agai
 
 # Step N of level L's ECO: $(call eco_run,L,N,script[,VARIABLE=value])
 define eco_run
-	@mkdir -p build/$(1)/eco/logs
+	@mkdir -p $(BUILD)/$(1)/eco/logs
 	@echo "eco $(1) $(2)"
-	@cd build/$(1)/eco && /usr/bin/env LEVEL=$(1) RESULTS=$(abspath build/$(1)/eco) FLOW_DIR=$(abspath flow) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) START_DB=$(abspath build/$(1)/pnr/8_finish.odb) \
+	@cd $(BUILD)/$(1)/eco && /usr/bin/env LEVEL=$(1) RESULTS=$(abspath $(BUILD)/$(1)/eco) FLOW_DIR=$(abspath flow) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) START_DB=$(abspath $(BUILD)/$(1)/pnr/8_finish.odb) \
 	  SDC=$(abspath $(SDC_B0_$(1))) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SS="$(ECO_BLOCK_LIBS_SS_$(1))" \
 	  BLOCK_LIBS_TT="$(ECO_BLOCK_LIBS_TT_$(1))" BLOCK_LIBS_FF="$(ECO_BLOCK_LIBS_FF_$(1))" HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS)" $(4) \
 	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath eco/$(3)) > logs/$(2).log 2>&1 \
 	  || { tail -n 30 logs/$(2).log; exit 1; }
-	@grep -E '^(FIGURE|eco:)' build/$(1)/eco/logs/$(2).log; tail -n 1 build/$(1)/eco/logs/$(2).log
+	@grep -E '^(FIGURE|eco:)' $(BUILD)/$(1)/eco/logs/$(2).log; tail -n 1 $(BUILD)/$(1)/eco/logs/$(2).log
 endef
 
 define eco_level
-build/$(1)/eco/9_eco.odb: build/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
+$(BUILD)/$(1)/eco/9_eco.odb: $(BUILD)/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
 	  constraints/$(1).b0.common.sdc $$(ECO_BLOCK_VIEWS_$(1))
 	$$(call eco_run,$(1),9_eco,$(1).tcl)
 
-build/$(1)/eco/final.gds: build/$(1)/eco/9_eco.odb flow/merge_gds.py $$(ECO_BLOCK_GDS_$(1))
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=build/$(1)/eco/9_eco.def -rd out_gds=$$@ \
+$(BUILD)/$(1)/eco/final.gds: $(BUILD)/$(1)/eco/9_eco.odb flow/merge_gds.py $$(ECO_BLOCK_GDS_$(1))
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(BUILD)/$(1)/eco/9_eco.def -rd out_gds=$$@ \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(ECO_BLOCK_GDS_$(1)))" \
-	  -rd block_lef_files="$(BLOCK_LEFS_$(1))" > build/$(1)/eco/logs/gds.log 2>&1 \
-	  || { tail -n 20 build/$(1)/eco/logs/gds.log; exit 1; }
+	  -rd block_lef_files="$(BLOCK_LEFS_$(1))" > $(BUILD)/$(1)/eco/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/eco/logs/gds.log; exit 1; }
 
-build/$(1)/eco/$(1)_%.lib: build/$(1)/eco/9_eco.odb eco/views.tcl constraints/$(1).b0.view.sdc
+$(BUILD)/$(1)/eco/$(1)_%.lib: $(BUILD)/$(1)/eco/9_eco.odb eco/views.tcl constraints/$(1).b0.view.sdc
 	$$(call eco_run,$(1),views_$$*,views.tcl,CORNER=$$*)
 
-build/$(1)/eco/$(1).lef: build/$(1)/eco/$(1)_SS.lib
+$(BUILD)/$(1)/eco/$(1).lef: $(BUILD)/$(1)/eco/$(1)_SS.lib
 
 # Dry run on the A0 database: B0's expected work against its budget; nothing is saved
-build/$(1)/eco/reports/eco_plan.rpt: build/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
+$(BUILD)/$(1)/eco/reports/eco_plan.rpt: $(BUILD)/$(1)/pnr/8_finish.odb eco/$(1).tcl eco/common.tcl $$(SDC_B0_$(1)) \
 	  constraints/$(1).b0.common.sdc $$(PLAN_BLOCK_VIEWS_$(1))
 	$$(call eco_run,$(1),plan,$(1).tcl,ECO_DRY_RUN=1 BLOCK_LIBS_SS="$$(PLAN_BLOCK_LIBS_SS_$(1))" BLOCK_LIBS_TT="$$(PLAN_BLOCK_LIBS_TT_$(1))" BLOCK_LIBS_FF="$$(PLAN_BLOCK_LIBS_FF_$(1))")
 
 .PHONY: $(1)-b0 $(1)-b0-gds $(1)-b0-plan
-$(1)-b0-gds: build/$(1)/eco/final.gds
-$(1)-b0-plan: build/$(1)/eco/reports/eco_plan.rpt
+$(1)-b0-gds: $(BUILD)/$(1)/eco/final.gds
+$(1)-b0-plan: $(BUILD)/$(1)/eco/reports/eco_plan.rpt
 endef
 
 $(eval $(call eco_level,mrt_subtree))
 $(eval $(call eco_level,mrt))
 
 # The partition's abstract must come out of the B0 layout exactly as from A0's, since the top keeps it
-mrt_subtree-b0: build/mrt_subtree/eco/final.gds build/mrt_subtree/eco/mrt_subtree_SS.lib \
-	  build/mrt_subtree/eco/mrt_subtree_TT.lib build/mrt_subtree/eco/mrt_subtree_FF.lib build/mrt_subtree/eco/mrt_subtree.lef
-	@cmp -s build/mrt_subtree/eco/mrt_subtree.lef build/mrt_subtree/pnr/mrt_subtree.lef \
+mrt_subtree-b0: $(BUILD)/mrt_subtree/eco/final.gds $(BUILD)/mrt_subtree/eco/mrt_subtree_SS.lib \
+	  $(BUILD)/mrt_subtree/eco/mrt_subtree_TT.lib $(BUILD)/mrt_subtree/eco/mrt_subtree_FF.lib $(BUILD)/mrt_subtree/eco/mrt_subtree.lef
+	@cmp -s $(BUILD)/mrt_subtree/eco/mrt_subtree.lef $(BUILD)/mrt_subtree/pnr/mrt_subtree.lef \
 	  || { echo "FAIL the B0 partition's abstract differs from A0's"; exit 1; }
 
-mrt-b0: build/mrt/eco/final.gds
+mrt-b0: $(BUILD)/mrt/eco/final.gds
 
 .PHONY: b0 b0-plan
 b0: mrt_subtree-b0 mrt-b0
@@ -77,13 +77,13 @@ b0-plan: mrt_subtree-b0-plan mrt-b0-plan
 
 # Equivalence of each B0 netlist with the frozen RTL, as for A0's
 .PHONY: eq-b0-mrt_subtree eq-b0-mrt
-eq-b0-mrt_subtree eq-b0-mrt: eq-b0-%: build/%/eco/9_eco.odb
-	$(MAKE) eq-$* EQ_NETLIST=build/$*/eco/9_eco.v
+eq-b0-mrt_subtree eq-b0-mrt: eq-b0-%: $(BUILD)/%/eco/9_eco.odb
+	$(MAKE) eq-$* EQ_NETLIST=$(BUILD)/$*/eco/9_eco.v
 
 # Scan chains flushed through the B0 netlists
 .PHONY: check-scan-b0-mrt_subtree check-scan-b0-mrt
-check-scan-b0-mrt_subtree: build/mrt_subtree/eco/9_eco.odb
-	$(MAKE) check-scan-mrt_subtree SCAN_NETLISTS_mrt_subtree=build/mrt_subtree/eco/9_eco.v
+check-scan-b0-mrt_subtree: $(BUILD)/mrt_subtree/eco/9_eco.odb
+	$(MAKE) check-scan-mrt_subtree SCAN_NETLISTS_mrt_subtree=$(BUILD)/mrt_subtree/eco/9_eco.v
 
-check-scan-b0-mrt: build/mrt/eco/9_eco.odb build/mrt_subtree/eco/9_eco.odb
-	$(MAKE) check-scan-mrt SCAN_NETLISTS_mrt="build/mrt/eco/9_eco.v build/mrt_subtree/eco/9_eco.v"
+check-scan-b0-mrt: $(BUILD)/mrt/eco/9_eco.odb $(BUILD)/mrt_subtree/eco/9_eco.odb
+	$(MAKE) check-scan-mrt SCAN_NETLISTS_mrt="$(BUILD)/mrt/eco/9_eco.v $(BUILD)/mrt_subtree/eco/9_eco.v"

@@ -1,22 +1,31 @@
 # Hand-off views of each revision and level, written by laypnr from the routed databases
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Routed database, GDS and constraint names of each revision
-HANDOFF_DB_A0_mrt_subtree := build/mrt_subtree/pnr/8_finish.odb
-HANDOFF_DB_A0_mrt := build/mrt/pnr/8_finish.odb
-HANDOFF_GDS_A0_mrt_subtree := build/mrt_subtree/final.gds
-HANDOFF_GDS_A0_mrt := build/mrt/final.gds
+HANDOFF_DB_A0_mrt_subtree := $(BUILD)/mrt_subtree/pnr/8_finish.odb
+HANDOFF_DB_A0_mrt := $(BUILD)/mrt/pnr/8_finish.odb
+HANDOFF_GDS_A0_mrt_subtree := $(BUILD)/mrt_subtree/final.gds
+HANDOFF_GDS_A0_mrt := $(BUILD)/mrt/final.gds
 HANDOFF_SDC_A0 :=
-HANDOFF_BLOCK_A0 := build/mrt_subtree/pnr
-HANDOFF_DB_B0_mrt_subtree := build/mrt_subtree/eco/9_eco.odb
-HANDOFF_DB_B0_mrt := build/mrt/eco/9_eco.odb
-HANDOFF_GDS_B0_mrt_subtree := build/mrt_subtree/eco/final.gds
-HANDOFF_GDS_B0_mrt := build/mrt/eco/final.gds
+HANDOFF_BLOCK_A0 := $(BUILD)/mrt_subtree/pnr
+HANDOFF_DB_B0_mrt_subtree := $(BUILD)/mrt_subtree/eco/9_eco.odb
+HANDOFF_DB_B0_mrt := $(BUILD)/mrt/eco/9_eco.odb
+HANDOFF_GDS_B0_mrt_subtree := $(BUILD)/mrt_subtree/eco/final.gds
+HANDOFF_GDS_B0_mrt := $(BUILD)/mrt/eco/final.gds
 HANDOFF_SDC_B0 := .b0
-HANDOFF_BLOCK_B0 := build/mrt_subtree/eco
+HANDOFF_BLOCK_B0 := $(BUILD)/mrt_subtree/eco
+
+# A speed grade has one revision, its routed layout, named by the grade and built in its own folder
+HANDOFF_DB_$(GRADE)_mrt_subtree := $(BUILD)/mrt_subtree/pnr/8_finish.odb
+HANDOFF_DB_$(GRADE)_mrt := $(BUILD)/mrt/pnr/8_finish.odb
+HANDOFF_GDS_$(GRADE)_mrt_subtree := $(BUILD)/mrt_subtree/final.gds
+HANDOFF_GDS_$(GRADE)_mrt := $(BUILD)/mrt/final.gds
+HANDOFF_SDC_$(GRADE) := $(SDC_GRADE)
+HANDOFF_BLOCK_$(GRADE) := $(BUILD)/mrt_subtree/pnr
+HANDOFF_REVISIONS := $(if $(GRADE),$(GRADE),A0 B0)
 
 # Views of revision R at level L: $(call handoff_level,R,L)
 define handoff_level
@@ -44,6 +53,6 @@ $(HANDOFF_DIR)/$(1)/$(2)/done: $(HANDOFF_DB_$(1)_$(2)) $(HANDOFF_GDS_$(1)_$(2)) 
 	@ls $$(@D) > $$@
 endef
 
-$(foreach revision,A0 B0,$(foreach level,mrt_subtree mrt,$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,mrt_subtree mrt,$(eval $(call handoff_level,$(revision),$(level)))))
 
-HANDOFF_TARGETS := $(foreach revision,A0 B0,$(HANDOFF_DIR)/$(revision)/mrt_subtree/done $(HANDOFF_DIR)/$(revision)/mrt/done)
+HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/mrt_subtree/done $(HANDOFF_DIR)/$(revision)/mrt/done)

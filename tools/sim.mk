@@ -3,15 +3,15 @@
 SIM ?= poppy
 SIM_TIMEOUT ?= 900
 SIM_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 QUEUE_RAM_MODEL := models/fakeram7_64x256.sv
 
 # Netlists of each level as simulated: a routed top takes the routed partition, a synthesized one the synthesized
-SCAN_NETLISTS_mrt_subtree = build/mrt_subtree/pnr/8_finish.v
-SCAN_NETLISTS_mrt = build/mrt/pnr/8_finish.v build/mrt_subtree/pnr/8_finish.v
-SYNTH_NETLISTS_mrt_subtree = build/mrt_subtree/synth/synth.v
-SYNTH_NETLISTS_mrt = build/mrt/synth/synth.v build/mrt_subtree/synth/synth.v
+SCAN_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/pnr/8_finish.v
+SCAN_NETLISTS_mrt = $(BUILD)/mrt/pnr/8_finish.v $(BUILD)/mrt_subtree/pnr/8_finish.v
+SYNTH_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/synth/synth.v
+SYNTH_NETLISTS_mrt = $(BUILD)/mrt/synth/synth.v $(BUILD)/mrt_subtree/synth/synth.v
 RTL_FILES_mrt_subtree = $(shell jq -r '.files[]' designs/mrt_subtree.json)
 RTL_FILES_mrt = $(shell jq -r '.files[]' design.json)
 
@@ -32,7 +32,7 @@ endef
 .PHONY: check-scan-mrt_subtree check-scan-mrt
 check-scan-mrt_subtree check-scan-mrt: check-scan-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan_$*
-	python3 scripts/scan_chains.py --top $* --report build/$*/pnr/reports/scan_chains.rpt \
+	python3 scripts/scan_chains.py --top $* --report $(BUILD)/$*/pnr/reports/scan_chains.rpt \
 	  --testbench $(CHECKS)/scan_$*/scan_tb.sv $(SCAN_NETLISTS_$*)
 	realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) $(SCAN_NETLISTS_$*) $(CHECKS)/scan_$*/scan_tb.sv > $(CHECKS)/scan_$*/files.f
 	$(call sim_run,$(CHECKS)/scan_$*,scan_tb,SCAN PASS)

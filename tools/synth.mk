@@ -20,19 +20,19 @@ synth_blackboxes_mrt_subtree =
 define synthesize
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl $1 $(@D) constraints/$1.func.sdc "$(synth_blackboxes_$1)" "$(SYNTH_LIBERTY)" \
+	gatesyn tools/synth.tcl $1 $(@D) constraints/$1$(SDC_GRADE).func.sdc "$(synth_blackboxes_$1)" "$(SYNTH_LIBERTY)" \
 		$(call synth_files,$1) > $(@D)/synth.log 2>&1 || (tail -n 40 $(@D)/synth.log; rm -f $@; exit 1)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
 endef
 
 .PHONY: synth-mrt_subtree synth-mrt
-synth-mrt_subtree: build/mrt_subtree/synth/synth.v
-synth-mrt: build/mrt/synth/synth.v
+synth-mrt_subtree: $(BUILD)/mrt_subtree/synth/synth.v
+synth-mrt: $(BUILD)/mrt/synth/synth.v
 
-build/mrt_subtree/synth/synth.v: tools/synth.tcl tools/synth.mk constraints/mrt_subtree.func.sdc \
-		constraints/mrt_subtree.common.sdc $(synth_design_mrt_subtree) $(call synth_files,mrt_subtree)
+$(BUILD)/mrt_subtree/synth/synth.v: tools/synth.tcl tools/synth.mk constraints/mrt_subtree$(SDC_GRADE).func.sdc \
+		constraints/mrt_subtree$(SDC_GRADE).common.sdc $(synth_design_mrt_subtree) $(call synth_files,mrt_subtree)
 	$(call synthesize,mrt_subtree)
 
-build/mrt/synth/synth.v: tools/synth.tcl tools/synth.mk constraints/mrt.func.sdc \
-		constraints/mrt.common.sdc $(synth_design_mrt) $(call synth_files,mrt)
+$(BUILD)/mrt/synth/synth.v: tools/synth.tcl tools/synth.mk constraints/mrt$(SDC_GRADE).func.sdc \
+		constraints/mrt$(SDC_GRADE).common.sdc $(synth_design_mrt) $(call synth_files,mrt)
 	$(call synthesize,mrt)
