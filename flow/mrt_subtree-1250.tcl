@@ -18,3 +18,10 @@ set place_timing_options {-keep_resize_below_overflow 0}
 # which took utilization from 52.8% to 59.2%, while sizing alone reached +2.9 ps. It sizes and
 # rebuilds logic here, adds no buffers, and stops at zero.
 set setup_repair_options {-setup_margin -1 -skip_buffering}
+
+# SRAM clocks
+# Each queue RAM's clock offset was set from its own slack on the first grade layout: input setup
+# at SS of 132 to 305 ps, input hold at FF with 10 ps of 6 to 40 ps, and read data 352 to 484 ps.
+# Every RAM keeps its inputs' setup with the 50 ps advance, and less advance would only add hold
+# buffers at its pin face, so each keeps it.
+set ram_clock_advance 50
