@@ -7,7 +7,8 @@ and the bench run or flow run that covers it. Rows 14 to 16 came from a second r
 the plan, rows 17 to 21 from the review of the changed top floorplan, in which every
 egress port gets a buffer in a column along the die edge, and rows 22 to 27 from the
 review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
-band comes from its ECO alone. Bench runs are named by their plusargs (``test=NAME``).
+band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250.
+Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,27 @@ band comes from its ECO alone. Bench runs are named by their plusargs (``test=NA
      - minor
      - None. Utilization is measured on both revisions against 56%.
      - The utilization check on A0 and B0.
+   * - 28
+     - A fix for the grade that reaches the 1.06 GHz design, such as a register on a read
+       request or a spine RAM moved in a shared floorplan, re-synthesizes and re-places the
+       A0 that taped out, and B0, an ECO of that A0, would then change most of the top's
+       cells against its 3% budget.
+     - serious
+     - The 1.06 GHz RTL, constraints, settings and layouts do not change. The grade has
+       its own constraints (``LEVEL.1250.MODE.sdc``), settings read over the level's
+       (``flow/LEVEL-1250.tcl``) and build folder (``build/1250``). A script that both
+       grades share changes only where the 1.06 GHz commands stay the same. The grade
+       closed without an RTL change.
+     - A clean rebuild of the 1.06 GHz A0 and B0 DEFs from the release 2.0 checkout,
+       compared with release 1.2's by checksum (runs/release_2_0.rst).
+   * - 29
+     - The 50 ps SRAM clock advance of the 1.06 GHz design comes out of the setup slack at
+       each RAM's inputs, which the admission loop's enables, addresses and write data
+       may need at 0.800 ns.
+     - serious
+     - The grade sets each RAM's advance from its own slack on the first grade layout:
+       input setup at SS, input hold at FF with 10 ps, and read data. Every RAM's inputs
+       keep over 130 ps of setup with 50 ps, so each keeps it, and no hold is moved to
+       the pin faces.
+     - The table of queue RAM slack in runs/grade_1250_start.rst, and the grade's sign-off
+       setup and FF hold (R22, R23).

@@ -585,3 +585,98 @@ The top needs no change for B0 on L19: with the partition's B0 views its worst h
 with 10 ps is +4.2 ps and its worst data slew 74.3 ps. On the two layouts before it the
 top's ECO had 67 and 1 ends to mend, at the ingress queue's write-data pins, so whether the
 top needs any B0 cell depends on where its A0 repair happens to leave those ends.
+
+Speed grade 1250
+~~~~~~~~~~~~~~~~
+
+The grade runs the core clock at 1.25 GHz (0.800 ns) from the same RTL, outlines, pins,
+floorplan and grid as the 1.06 GHz design, which stays as released. It is built after the
+aging guard band was approved, so its own flow meets B0's figures from the start (10 ps of
+hold uncertainty at SS and FF, 120 ps of data transition, 80 ps on clocks) and it has no
+ECO. Its constraints are ``constraints/LEVEL.1250.MODE.sdc``, its settings
+``flow/LEVEL-1250.tcl`` (read over the level's own), and it builds in ``build/1250`` with
+``make GRADE=1250``. Throughput, egress drain and latency are counted in cycles and do not
+change.
+
+Period budget
+    Of the 800 ps, the 28 ps of setup uncertainty leave 772 ps for clock-to-output, logic,
+    wire and setup, and the 5% OCV applies to all of it. On the release layouts this was
+    enough inside the partition (+32 ps at 0.800 ns) but not at the top (-57 ps) or flat
+    (-57 ps), and every miss was on the statistics counters' 32-bit increments
+    (runs/grade_1250_start.rst).
+
+Port budgets
+    The crossings keep the shares that the 1.06 GHz budgets gave, derived again from both
+    sides. Budgets that come from the top's budgets in ps keep their values, since the
+    top's budgets do not scale with the period.
+
+.. list-table:: Partition budgets of the grade (func)
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Budget outside
+     - Left inside
+     - Derivation
+   * - up_valid, up_data
+     - in
+     - 400 ps
+     - 372 ps
+     - Half the period. On the release layout at 0.800 ns the partition's side of this
+       link used at most 170 ps of its 372 ps.
+   * - rst_n
+     - in
+     - 300 ps
+     - 472 ps
+     - Kept, since the reset tree inside used at most 370 ps on the release layout.
+   * - eg_credit
+     - in
+     - 470 ps
+     - 302 ps
+     - The top's 425 ps plus 45 ps for its port buffer and wires, unchanged in ps.
+       Its hold budget stays -20 ps.
+   * - up_credit, stat_*
+     - out
+     - 400 ps
+     - 372 ps
+     - Half the period, from a partition flip-flop straight to the pin.
+   * - eg_valid, eg_data
+     - out
+     - 515 ps
+     - 257 ps
+     - The top's 470 ps plus the same 45 ps. The partition's egress registers used at most
+       225 ps of it on the release layout, the closest of its crossings.
+   * - scan_in, scan_en, test_mode, scan_out
+     - in, out
+     - 500 ps
+     - 272 ps
+     - The top's 40% of the period (320 ps) plus 180 ps of route from the north edge.
+
+"Left inside" is 800 - 28 - budget. The time a side used is what is left inside less the
+class's worst slack on L18 timed at 0.800 ns.
+
+Repair margins
+    The grade keeps the 1.06 GHz design's margins beyond its own targets, 4 ps of hold in
+    the partition and 1 ps at the top, and 5% of slew (114 ps), because they come from the
+    measured differences between the flow and sign-off and between a partition alone and
+    flat timing, which the grade measures again: on its first layouts the partition's worst
+    hold at FF read +4.6 ps alone and +4.6 ps in flat timing, and the top's +1.5 ps both
+    ways.
+
+Fixes by class
+    The fixes were taken in the order that costs least. Synthesis against the grade's own
+    constraints built the counters' carries for 0.800 ns, which closed the top's worst
+    class with no change to placement, clock tree or RTL. In the partition the 120 ps
+    transition made the placer keep 540 um2 of repair buffers and setup repair add some
+    3,500 more, which took utilization to 59%. The grade's partition settings leave the
+    placer's repairs virtual and restrict setup repair behind the tree to sizing and logic
+    rebuilding, stopped at zero, and the partition then ends at 55.8%. The clock tree and
+    the RTL were not touched, and the spine's macros stay where the 1.06 GHz floorplan puts
+    them.
+
+SRAM clocks
+    Each queue RAM's clock advance was set from that RAM's slack on the first grade layout,
+    input setup at SS, input hold at FF with 10 ps, and read data. Every RAM's inputs had
+    over 130 ps of setup with the 50 ps advance, so each keeps 50 ps: taking advance off
+    would only move hold to the pin faces, and more of it would take setup from the inputs
+    for read data that already has 300 ps to spare.
