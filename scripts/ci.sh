@@ -34,6 +34,10 @@ step floorplan-check make check-floorplan-mrt_subtree
 step equivalence make eq-mrt_subtree EQ_NETLIST=build/mrt_subtree/pnr/4_place.v
 step early-mrt_subtree signoff run signoff/mrt_subtree.toml --early build/mrt_subtree/pnr/4_place.def --out build/ci/early-mrt_subtree
 step early-mrt signoff run signoff/mrt.toml --early build/mrt/synth/synth.v --out build/ci/early-mrt
+step grade-bars make GRADE=1250 check-grade-bars
+step grade-place make GRADE=1250 synth-mrt_subtree mrt_subtree-place check-floorplan-mrt_subtree
+step grade-early-mrt_subtree signoff run signoff/mrt_subtree-1250.toml --early build/1250/mrt_subtree/pnr/4_place.def \
+    --out build/ci/early-mrt_subtree-1250
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
