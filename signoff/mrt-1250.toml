@@ -74,6 +74,10 @@ reason = "held in the core domain while the acknowledge is up, and read in the r
 [routing]
 top_supply_layer = "M9"
 
+# The workload runs at the grade's period, since power is signed off at the period of func
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8"
+
 # The grade's core clock
 [[goal]]
 figure = "period_ns"

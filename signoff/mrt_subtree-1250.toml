@@ -88,6 +88,10 @@ reason = "tied at the top to the partition's number, so it never changes while t
 [routing]
 top_supply_layer = "M6"
 
+# The workload runs at the grade's period, since power is signed off at the period of func
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8"
+
 # The grade's core clock
 [[goal]]
 figure = "period_ns"
