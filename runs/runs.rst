@@ -617,6 +617,61 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      -
      -
+   * - G1, speed grade 1250: first partition layout at 0.800 ns
+     - ef65ea0 (before its settings)
+     - mrt_subtree-1250
+     - GDS
+     - +54.7 (flow)
+     - 0
+     - +4.4 (10 ps, flow)
+     - 0
+     - 0
+     - 23,812
+     - utilization 58.8%
+   * - G2, placer repairs left virtual
+     - ef65ea0 (before its last setting)
+     - mrt_subtree-1250
+     - global route
+     - +38.9 (flow)
+     - 0
+     - -0.4 (10 ps, flow)
+     - 3
+     -
+     - 23,627
+     - utilization 59.0%
+   * - G3, setup repair by sizing alone
+     - ef65ea0
+     - mrt_subtree-1250
+     - GDS
+     - +56.8 (flow); +53.1 alone at SS
+     - 0
+     - +4.6 (10 ps)
+     - 0
+     - 0
+     - 20,584
+     - 3,950.4; utilization 55.8%
+   * - G4, top of the grade on G3
+     - ef65ea0
+     - mrt-1250
+     - GDS
+     - +46.3 (flow); +43.9 alone, +39.7 flat
+     - 0
+     - +1.5 (10 ps), flat +1.5
+     - 0
+     - 0
+     - 18,440
+     - 2,935.1
+   * - R22, R23, first sign-off of G3 and G4 (record runs, working build)
+     - 904435e, bcd319e
+     - mrt_subtree-1250, mrt-1250
+     - FAIL, FAIL: power (the workload ran at 0.943 ns), IR; at the top also DRC and LVS (no top GDS built), levels (started before the partition's run ended)
+     - +86.9, +69.0
+     - 0
+     - +3.5, +0.4 (10 ps)
+     -
+     - 0
+     -
+     - 3,903.3, 2,739.0
 
 Records
 -------
@@ -635,3 +690,4 @@ Records
 * ``release_1_1.rst``: the closing runs of release 1.1.
 * ``release_1_2.rst``: the closing runs of release 1.2.
 * ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch four, the partition bench, and why the other two cannot be caught.
+* ``grade_1250_start.rst``: the release layouts timed at 0.800 ns by class, the first grade layouts (G1 to G4) and the SRAM clock choice.
