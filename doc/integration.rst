@@ -90,6 +90,14 @@ from the routed databases. The views are written by the router, one corner per s
      - Each mode as the timer reads it, with B0's 10 ps hold uncertainty and 120 ps data
        transition in the B0 set
 
+The speed grade 1250 has one revision. ``make GRADE=1250 handoff`` writes the same views
+of each level from the grade's routed databases under build/1250/handoff/1250/LEVEL, with
+the grade's constraints (0.800 ns, 10 ps of hold uncertainty, 120 ps of data transition).
+``make signoff-1250`` builds them too, and release 2.0's were built in its clean run
+(runs/release_2_0.rst). The grade's partition has the same pins and outline as the
+1.06 GHz partition, but its own netlist, layout and timing models: a top of one grade must
+be built with the partition views of the same grade.
+
 The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
 Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
 sign-off give such paths 10% of derate in place of 5%. The leaf also relies on the SRAM
