@@ -15,6 +15,22 @@ mrt,setup_slack_ns,0.087154
 mrt,synth_cells,10319
 mrt,timed_endpoints,19351
 mrt,wire_length_um,203391
+mrt-1250,bench_cycles_per_cell,4
+mrt-1250,bench_egress_cycles_per_flit,1
+mrt-1250,bench_latency_cycles,22
+mrt-1250,cell_area_um2,2738.96
+mrt-1250,core_area_um2,99179.2
+mrt-1250,die_area_um2,99274.3
+mrt-1250,excepted_endpoints,344
+mrt-1250,exceptions,10
+mrt-1250,hold_slack_ns,0.000365
+mrt-1250,max_delays_ns,0.8
+mrt-1250,period_ns,0.8
+mrt-1250,power_mw,240.228
+mrt-1250,setup_slack_ns,0.069043
+mrt-1250,synth_cells,10707
+mrt-1250,timed_endpoints,19351
+mrt-1250,wire_length_um,204217
 mrt-b0,bench_cycles_per_cell,4
 mrt-b0,bench_egress_cycles_per_flit,1
 mrt-b0,bench_latency_cycles,22
@@ -47,6 +63,22 @@ mrt_subtree,setup_slack_ns,0.180685
 mrt_subtree,synth_cells,15968
 mrt_subtree,timed_endpoints,29785
 mrt_subtree,wire_length_um,259689
+mrt_subtree-1250,bench_cycles_per_cell,4
+mrt_subtree-1250,bench_egress_cycles_per_flit,1
+mrt_subtree-1250,bench_latency_cycles,22
+mrt_subtree-1250,cell_area_um2,3903.3
+mrt_subtree-1250,core_area_um2,10887.2
+mrt_subtree-1250,die_area_um2,17971.9
+mrt_subtree-1250,excepted_endpoints,248
+mrt_subtree-1250,exceptions,6
+mrt_subtree-1250,hold_slack_ns,0.003452
+mrt_subtree-1250,max_delays_ns,0.8
+mrt_subtree-1250,period_ns,0.8
+mrt_subtree-1250,power_mw,53.5579
+mrt_subtree-1250,setup_slack_ns,0.086859
+mrt_subtree-1250,synth_cells,15960
+mrt_subtree-1250,timed_endpoints,29785
+mrt_subtree-1250,wire_length_um,268054
 mrt_subtree-b0,bench_cycles_per_cell,4
 mrt_subtree-b0,bench_egress_cycles_per_flit,1
 mrt_subtree-b0,bench_latency_cycles,22
