@@ -672,6 +672,28 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      -
      - 3,903.3, 2,739.0
+   * - R24 to R26, first clean call of make signoff-1250 (R27 cut off)
+     - 2aa67f0
+     - mrt_subtree-1250, mrt-1250, mrt_subtree-1250 (release)
+     - PASS, PASS, PASS; R27 (top release) ended with the session, no verdict
+     - +86.9, not kept, +86.9
+     - 0
+     - +3.5, not kept, +3.5 (10 ps)
+     -
+     - 0
+     - 20,584, not kept
+     - 3,903.3, not kept
+   * - R28 to R31, release 2.0: second clean call of make signoff-1250
+     - 4a09707
+     - mrt_subtree-1250, mrt-1250, then both with ``--release``
+     - PASS, PASS, PASS, PASS
+     - +86.9, +69.0, +86.9, +69.0
+     - 0
+     - +3.5, +0.4, +3.5, +0.4 (10 ps)
+     -
+     - 0
+     - 20,584, 18,440
+     - 3,903.3, 2,739.0
 
 Records
 -------
@@ -691,3 +713,4 @@ Records
 * ``release_1_2.rst``: the closing runs of release 1.2.
 * ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch four, the partition bench, and why the other two cannot be caught.
 * ``grade_1250_start.rst``: the release layouts timed at 0.800 ns by class, the first grade layouts (G1 to G4) and the SRAM clock choice.
+* ``release_2_0.rst``: the closing runs of release 2.0, the speed grade 1250, and the 1.06 GHz DEFs rebuilt beside it.
