@@ -276,4 +276,4 @@ Bench runs are named by their plusargs (``test=NAME``).
        keep over 130 ps of setup with 50 ps, so each keeps it, and no hold is moved to
        the pin faces.
      - The table of queue RAM slack in runs/grade_1250_start.rst, and the grade's sign-off
-       setup and FF hold (R22, R23).
+       setup and FF hold in release 2.0's runs R28 to R31 (runs/release_2_0.rst).

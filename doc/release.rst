@@ -1,3 +1,47 @@
+Release 2.0
+===========
+
+Release 2.0 of Pupuke-MRT is the code of commit 2aa67f0. It adds the speed grade 1250: both
+levels at 1.25 GHz (0.800 ns) from the RTL (frozen at commit ca1bb87), outlines, pins,
+floorplan and power grid of the 1.06 GHz design. The grade taped out after the aging guard
+band was approved, so its constraints carry B0's 10 ps of hold uncertainty and 120 ps of
+data transition from the start, and it has one revision and no ECO. The figures come from
+one ``make signoff-1250`` on a clean checkout of commit 4a09707 (records and documents only
+after 2aa67f0): runs R28 to R31 (runs/release_2_0.rst).
+
+What is signed off
+------------------
+
+* The grade at both levels: SIGNOFF PASS on signoff/mrt_subtree-1250.toml (R28) and
+  signoff/mrt-1250.toml (R29), with the release check passing on both (R30, R31).
+* The 1.06 GHz design as in release 1.2: A0 of both levels and B0 of the partition. Its
+  A0 and B0 DEFs, rebuilt in the same call, equal release 1.2's byte for byte. B0 of the
+  top stays open on sign-off's frozen check (a tool row in signoff/pending, with ``make
+  check-eco-mrt`` standing in).
+
+What is new
+-----------
+
+* Constraints of the grade by level and mode (``constraints/LEVEL.1250.MODE.sdc``): 0.800 ns
+  on the core clock and on every bound for crossings and asynchronous inputs, and the
+  partition's port budgets for the shorter period, derived in the plan's section "Speed
+  grade 1250".
+* Settings of the grade over each level's (``flow/LEVEL-1250.tcl``): the partition's placer
+  repair stays virtual and its setup repair sizes cells without adding buffers, which keeps
+  it at 55.8% of its frozen outline; hold margins of 4 ps (partition) and 1 ps (top) over
+  the 10 ps uncertainty; each queue RAM keeps the 50 ps clock advance, chosen from its own
+  slack.
+* ``make GRADE=1250 ...`` builds and checks the grade in build/1250; ``make signoff-1250``
+  signs it off from a clean checkout. The bars check holds every grade SDC to 0.800 ns,
+  10 ps and 120 ps, and fails on its bad case.
+* Sign-off configurations of the grade with a goal on period_ns at 0.800, and its hand-off
+  views (doc/integration.rst).
+
+The grade needed no RTL change. Its thinnest figure is the top's hold at FF, +0.4 ps on a
+scan-input path (R29). Its known limits are those of release 1.2: the SRAM's typical-only
+timing view and missing power model, and sign-off's DRC sampling windows of the die; the
+kit's whole KLayout deck was not run on the grade.
+
 Release 1.2
 ===========
 
