@@ -93,8 +93,8 @@ from the routed databases. The views are written by the router, one corner per s
 The speed grade 1250 has one revision. ``make GRADE=1250 handoff`` writes the same views
 of each level from the grade's routed databases under build/1250/handoff/1250/LEVEL, with
 the grade's constraints (0.800 ns, 10 ps of hold uncertainty, 120 ps of data transition).
-``make signoff-1250`` builds them too, and release 2.0's were built in its clean run
-(runs/release_2_0.rst). The grade's partition has the same pins and outline as the
+``make signoff-1250`` builds them too. Release 2.0's were built by that call on a clean
+checkout of commit 4a09707, the call of sign-off runs R28 to R31 (runs/release_2_0.rst). The grade's partition has the same pins and outline as the
 1.06 GHz partition, but its own netlist, layout and timing models: a top of one grade must
 be built with the partition views of the same grade.
 
