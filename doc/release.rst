@@ -39,8 +39,9 @@ What is new
 
 The grade needed no RTL change. Its thinnest figure is the top's hold at FF, +0.4 ps on a
 scan-input path (R29). Its known limits are those of release 1.2: the SRAM's typical-only
-timing view and missing power model, and sign-off's DRC sampling windows of the die; the
-kit's whole KLayout deck was not run on the grade.
+timing view and missing power model, and sign-off's DRC sampling windows of the die. The
+kit's metal and via rules from M1 up ran on the grade partition's whole GDS and broke none
+that sign-off judges; its front-end rules, and the top's whole layout, were not run.
 
 Release 1.2
 ===========
