@@ -87,3 +87,27 @@ check-scan-b0-mrt_subtree: $(BUILD)/mrt_subtree/eco/9_eco.odb
 
 check-scan-b0-mrt: $(BUILD)/mrt/eco/9_eco.odb $(BUILD)/mrt_subtree/eco/9_eco.odb
 	$(MAKE) check-scan-mrt SCAN_NETLISTS_mrt="$(BUILD)/mrt/eco/9_eco.v $(BUILD)/mrt_subtree/eco/9_eco.v"
+
+# Trial metal-only change on the routed C0 top (make GRADE=c0 trial), not for release, with the
+# partition's C0 views
+TRIAL_DIR := $(BUILD)/mrt/trial
+
+$(TRIAL_DIR)/9_trial.odb: $(BUILD)/mrt/pnr/8_finish.odb eco/trial.tcl eco/common.tcl $(SDC_mrt) $(PNR_BLOCK_VIEWS_mrt)
+	@mkdir -p $(TRIAL_DIR)/logs
+	@echo "trial mrt 9_trial"
+	@cd $(TRIAL_DIR) && /usr/bin/env LEVEL=mrt RESULTS=$(abspath $(TRIAL_DIR)) FLOW_DIR=$(abspath flow) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) START_DB=$(abspath $(BUILD)/mrt/pnr/8_finish.odb) \
+	  SDC=$(abspath $(SDC_mrt)) BLOCK_LEFS="$(BLOCK_LEFS_mrt)" BLOCK_LIBS_SS="$(BLOCK_LIBS_SS_mrt)" \
+	  BLOCK_LIBS_TT="$(BLOCK_LIBS_TT_mrt)" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_mrt)" \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath eco/trial.tcl) > logs/9_trial.log 2>&1 \
+	  || { tail -n 30 logs/9_trial.log; exit 1; }
+	@grep -E '^(FIGURE|trial:)' $(TRIAL_DIR)/logs/9_trial.log; tail -n 1 $(TRIAL_DIR)/logs/9_trial.log
+
+$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/9_trial.odb flow/merge_gds.py $(PNR_BLOCK_GDS_mrt)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(TRIAL_DIR)/9_trial.def -rd out_gds=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(PNR_BLOCK_GDS_mrt))" \
+	  -rd block_lef_files="$(BLOCK_LEFS_mrt)" > $(TRIAL_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TRIAL_DIR)/logs/gds.log; exit 1; }
+
+.PHONY: trial
+trial: $(TRIAL_DIR)/final.gds

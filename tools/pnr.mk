@@ -48,7 +48,7 @@ $(BUILD)/$(1)/pnr/2_pdn.odb: $(BUILD)/$(1)/pnr/1_floorplan.odb flow/$(word 2,$(P
 $(BUILD)/$(1)/pnr/3_scan.odb: $(BUILD)/$(1)/pnr/2_pdn.odb flow/scan_swap.tcl
 	$$(call pnr_run,$(1),3_scan,scan_swap.tcl)
 
-$(BUILD)/$(1)/pnr/4_place.odb: $(BUILD)/$(1)/pnr/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $$(SDC_$(1))
+$(BUILD)/$(1)/pnr/4_place.odb: $(BUILD)/$(1)/pnr/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $$(SDC_$(1)) $$(PNR_PLACE_INPUTS_$(1))
 	$$(call pnr_run,$(1),4_place,place.tcl)
 
 $(BUILD)/$(1)/pnr/5_cts.odb: $(BUILD)/$(1)/pnr/4_place.odb flow/cts.tcl
