@@ -1,5 +1,6 @@
-# B0's bars in a level's B0 constraints: 10 ps of hold uncertainty on every clock and a data
-# transition of 120 ps, as the constraints leave them once every file they source is read
+# B0's bars in a level's B0 constraints: 10 ps of hold uncertainty on every clock, a data
+# transition of 120 ps and a clock transition of 80 ps, as the constraints leave them once every
+# file they source is read
 # SDC=constraints/LEVEL.b0.MODE.sdc tclsh scripts/b0_bars.tcl
 #
 # Sign-off takes its bars from the locked A0 limits, which B0's configuration cannot tighten,
@@ -10,12 +11,14 @@
 
 set hold_required 10.0
 set transition_required 120.0
+set clock_transition_required 80.0
 
 set clocks {}
 set hold {}
 set periods {}
 set max_delays {}
 set design_transition ""
+set clock_transition {}
 
 # Only the commands that set the bars are read; every other command of the SDC does nothing
 proc create_clock {args} {
@@ -67,8 +70,14 @@ proc set_clock_uncertainty {args} {
 }
 
 proc set_max_transition {args} {
-  global design_transition
+  global design_transition clock_transition
   if {[lsearch -exact $args -clock_path] >= 0} {
+    set target [lindex $args end]
+    if {[lindex $target 0] eq "clocks"} {
+      foreach clock [lindex $target 1] {
+        dict set clock_transition $clock [lindex $args 0]
+      }
+    }
     return
   }
   if {[lindex $args end] eq "design"} {
@@ -93,6 +102,15 @@ foreach clock $clocks {
     incr failures
   } elseif {[dict get $hold $clock] != $hold_required} {
     puts "FAIL $env(SDC): $clock hold uncertainty [dict get $hold $clock] ps, B0 needs $hold_required"
+    incr failures
+  }
+}
+foreach clock $clocks {
+  if {![dict exists $clock_transition $clock]} {
+    puts "FAIL $env(SDC): $clock has no clock transition limit"
+    incr failures
+  } elseif {[dict get $clock_transition $clock] != $clock_transition_required} {
+    puts "FAIL $env(SDC): $clock clock transition [dict get $clock_transition $clock] ps, B0 needs $clock_transition_required"
     incr failures
   }
 }
@@ -126,6 +144,6 @@ if {[info exists env(MAX_DELAY)] && $env(MAX_DELAY) ne ""} {
   append grade_note ", [llength $max_delays] max delays of $env(MAX_DELAY) ps"
 }
 if {$failures == 0} {
-  puts "PASS $env(SDC): hold uncertainty $hold_required ps on [join $clocks {, }], data transition $transition_required ps$grade_note"
+  puts "PASS $env(SDC): hold uncertainty $hold_required ps on [join $clocks {, }], data transition $transition_required ps, clock transition $clock_transition_required ps$grade_note"
 }
 exit [expr {$failures > 0}]

@@ -1,0 +1,3 @@
+# mrt scan shift mode, stepping C0 (ps, fF)
+source [file join [file dirname [info script]] mrt.shift.sdc]
+source [file join [file dirname [info script]] mrt.c0.common.sdc]
