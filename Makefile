@@ -11,6 +11,16 @@ BUILD := build$(if $(GRADE),/$(GRADE))
 SDC_GRADE := $(if $(GRADE),.$(GRADE))
 export GRADE
 
+# Stepping C0 (make GRADE=c0 ...) is built the same way: at 1.06 GHz, with B0's figures in its own
+# constraints (LEVEL.c0.MODE.sdc) and spare cells by its settings (flow/LEVEL-c0.tcl). It lays out
+# A0's netlists, since its RTL is A0's, and its placement reads the spare plan of each level.
+ifeq ($(GRADE),c0)
+NETLIST_mrt_subtree := build/mrt_subtree/synth/synth.v
+NETLIST_mrt := build/mrt/synth/synth.v
+PNR_PLACE_INPUTS_mrt_subtree := flow/spares.tcl flow/spares-mrt_subtree.tcl
+PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -20,6 +30,12 @@ include tools/handoff.mk
 include scripts/checks.mk
 
 LEVELS := mrt_subtree mrt
+
+# C0's netlists are A0's, made by A0's synthesis
+ifeq ($(GRADE),c0)
+build/mrt_subtree/synth/synth.v build/mrt/synth/synth.v:
+	$(MAKE) GRADE= $@
+endif
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help synth place route gds views handoff bench model ci signoff early
@@ -36,6 +52,8 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS and B0, then sign-off"
 	@echo "make signoff-1250  the speed grade 1250 from a clean checkout to GDS, then sign-off"
 	@echo "make GRADE=1250 TARGET  any layout or check target on the speed grade 1250"
+	@echo "make signoff-c0  stepping C0 from a clean checkout: A0's layouts, then C0's, then sign-off"
+	@echo "make GRADE=c0 TARGET  any layout or check target on stepping C0"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -106,9 +124,18 @@ endif
 signoff-1250:
 	$(MAKE) GRADE=1250 signoff-grade
 
+GRADE_CHECKS := $(if $(filter c0,$(GRADE)),checks-c0,checks-grade)
 signoff-grade:
 	$(MAKE) signoff-inputs-grade
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(RELEASE_RUNS) checks-grade handoff
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(RELEASE_RUNS) $(GRADE_CHECKS) handoff
 
 # Every layout and view that the grade's configurations read
 signoff-inputs-grade: gds views
+
+# Sign-off of stepping C0 in the same order, after the released A0 layouts that its frozen tables
+# and footprint checks compare with: its two configurations, record then release, its own checks and
+# its hand-off views
+.PHONY: signoff-c0
+signoff-c0:
+	$(MAKE) GRADE= gds
+	$(MAKE) GRADE=c0 signoff-grade

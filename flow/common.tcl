@@ -111,6 +111,19 @@ proc free_flow_ports {} {
   set_false_path -setup -from [get_ports $flow_free_ports]
 }
 
+# A port that every mode holds constant, such as test_mode in func, leaves its nets without a
+# transition, so slew repair skips them while sign-off limits their slew all the same. A level may
+# name such ports; they are freed for one slew repair and held at 0 again, as func holds them.
+proc repair_static_nets {} {
+  global flow_static_ports slew_margin
+  if {![info exists flow_static_ports]} {
+    return
+  }
+  unset_case_analysis [get_ports $flow_static_ports]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports $flow_static_ports]
+}
+
 # Hold repair to the level's margin alone. The router's own options, from its make include, keep it
 # from padding ends that already meet the margin.
 proc repair_hold {margin} {

@@ -12,6 +12,7 @@ global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_r
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
+repair_static_nets
 # A level's settings may pass setup repair options of its own
 if {![info exists setup_repair_options]} {
   set setup_repair_options {}

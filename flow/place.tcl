@@ -65,6 +65,12 @@ if {![info exists place_timing_options]} {
 global_placement -timing_driven -density $place_density {*}$place_timing_options
 report_stage 4_global_place
 
+# A stepping that carries spare cells creates them here, so that the stitch puts its spare
+# flip-flops into the chains
+if {[info exists spare_plan_file]} {
+  source $flow_dir/spares.tcl
+}
+
 source $flow_dir/scan_stitch.tcl
 
 # A buffer at every port, so that no port meets logic directly
