@@ -1,4 +1,5 @@
-# ECO limits of a level, from its routed DEF before and after the ECO
+# ECO limits of a level, from its routed DEF before and after the ECO. A new base (footprint) is held
+# to its start's macros, pins and grid alone; a metal-only change also to every cell and the clock wires.
 import argparse
 import re
 import sys
@@ -68,16 +69,57 @@ def read_def(path):
     for statement in statements(sections["NETS"]):
         head = statement.split(" + ")[0]
         connections = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
-        nets[statement.split()[1]] = {"connections": connections, "clock": "+ USE CLOCK" in statement}
+        nets[statement.split()[1]] = {"connections": connections, "clock": "+ USE CLOCK" in statement,
+                                      "statement": statement}
 
     grid = " ".join(" ".join(line.split()) for line in sections["SPECIALNETS"])
     return components, pins, nets, grid
+
+
+def check_footprint(start, start_pins, start_grid, final, final_pins, final_grid, check):
+    """Macros and partitions, pins and the supply grid, unchanged."""
+    def macros(components):
+        return {name: cell for name, cell in components.items() if not STANDARD_CELL.search(cell["master"])}
+
+    start_macros = macros(start)
+    changed_macros = [name for name in set(start_macros) | set(macros(final))
+                      if start_macros.get(name) != final.get(name)]
+    check("macros unchanged", not changed_macros,
+          f"{len(start_macros)} macros, {len(changed_macros)} changed {' '.join(sorted(changed_macros)[:10])}")
+
+    changed_pins = [name for name in set(start_pins) | set(final_pins) if start_pins.get(name) != final_pins.get(name)]
+    check("pins unchanged", not changed_pins,
+          f"{len(start_pins)} pins, {len(changed_pins)} changed {' '.join(sorted(changed_pins)[:10])}")
+
+    check("power grid unchanged", start_grid == final_grid,
+          f"special nets of {len(start_grid)} characters {'equal' if start_grid == final_grid else 'differ'}")
+
+
+def check_base_layers(start, final, check):
+    """Every cell, fill and taps included, with the same master, place and orientation."""
+    changed = sorted(name for name in set(start) | set(final) if start.get(name) != final.get(name))
+    check("cells unchanged", not changed,
+          f"{len(start)} components, {len(changed)} added, removed, resized or moved {' '.join(changed[:10])}")
+
+
+def check_clock_wires(start_nets, final_nets, check):
+    """Clock nets with the same pins and the same wires."""
+    start_clocks = {name for name, net in start_nets.items() if net["clock"]}
+    final_clocks = {name for name, net in final_nets.items() if net["clock"]}
+    changed = sorted(name for name in start_clocks | final_clocks
+                     if name not in start_nets or name not in final_nets
+                     or start_nets[name]["statement"] != final_nets[name]["statement"])
+    check("clock wires unchanged", bool(start_clocks) and not changed,
+          f"{len(start_clocks)} clock nets, {len(changed)} with other pins or wires {' '.join(changed[:10])}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start", help="routed DEF of the start (A0)")
     parser.add_argument("final", help="routed DEF after the ECO (B0)")
+    parser.add_argument("--mode", choices=["eco", "footprint", "metal"], default="eco",
+                        help="eco: B0's limits; footprint: a new base against the released one; "
+                             "metal: a metal-only change against its base")
     options = parser.parse_args()
 
     failures = []
@@ -97,6 +139,15 @@ def main():
     def logic(components):
         return {name: cell for name, cell in components.items()
                 if STANDARD_CELL.search(cell["master"]) and not PHYSICAL_ONLY.match(cell["master"])}
+
+    if options.mode == "metal":
+        check_base_layers(start, final, check)
+    if options.mode != "eco":
+        check_footprint(start, start_pins, start_grid, final, final_pins, final_grid, check)
+    if options.mode == "metal":
+        check_clock_wires(start_nets, final_nets, check)
+    if options.mode != "eco":
+        return 1 if failures else 0
 
     start_logic = logic(start)
     final_logic = logic(final)
@@ -131,22 +182,7 @@ def main():
     check("registers unchanged", not registers_changed,
           f"{len(registers_changed)} removed, resized or moved {' '.join(sorted(registers_changed)[:10])}")
 
-    # Macros and partitions: every component that is no standard cell
-    def macros(components):
-        return {name: cell for name, cell in components.items() if not STANDARD_CELL.search(cell["master"])}
-
-    start_macros = macros(start)
-    changed_macros = [name for name in set(start_macros) | set(macros(final))
-                      if start_macros.get(name) != final.get(name)]
-    check("macros unchanged", not changed_macros,
-          f"{len(start_macros)} macros, {len(changed_macros)} changed {' '.join(sorted(changed_macros)[:10])}")
-
-    changed_pins = [name for name in set(start_pins) | set(final_pins) if start_pins.get(name) != final_pins.get(name)]
-    check("pins unchanged", not changed_pins,
-          f"{len(start_pins)} pins, {len(changed_pins)} changed {' '.join(sorted(changed_pins)[:10])}")
-
-    check("power grid unchanged", start_grid == final_grid,
-          f"special nets of {len(start_grid)} characters {'equal' if start_grid == final_grid else 'differ'}")
+    check_footprint(start, start_pins, start_grid, final, final_pins, final_grid, check)
 
     # Clock tree: the same clock nets with the same pins, and every cell on them unchanged
     start_clocks = {name for name, net in start_nets.items() if net["clock"]}
