@@ -249,3 +249,97 @@ drc-metal-mrt_subtree drc-metal-mrt: drc-metal-%: $(BUILD)/%/final.gds
 	$(KLAYOUT) -b -r $(BUILD)/drc_metal_$*/metal.lydrc -rd in_gds=$(abspath $(BUILD)/$*/final.gds) \
 	  -rd report_file=$(abspath $(BUILD)/drc_metal_$*/markers.lyrdb) > $(BUILD)/drc_metal_$*/drc.log 2>&1
 	$(PYTHON_EXE) scripts/drc_counts.py $(BUILD)/drc_metal_$*/markers.lyrdb | tee $(BUILD)/drc_metal_$*/counts.txt
+
+# Stepping C0: B0's bars in every C0 constraint file that defines clocks, with its bad case failing
+# on the clock transition
+C0_SDCS := $(foreach level,mrt_subtree mrt,$(foreach mode,func shift view,constraints/$(level).c0.$(mode).sdc))
+
+.PHONY: check-c0-bars
+check-c0-bars:
+	@mkdir -p $(BUILD)
+	@status=0; for sdc in $(C0_SDCS); do \
+	  SDC=$$sdc timeout $(CHECK_TIMEOUT) tclsh scripts/b0_bars.tcl || status=1; \
+	done; \
+	if SDC=tests/cases/c0_bars_bad.sdc tclsh scripts/b0_bars.tcl > $(BUILD)/c0_bars_bad.log 2>&1; then \
+	  echo "FAIL c0_bars_bad passes"; status=1; \
+	elif grep -q "^FAIL.*clock transition" $(BUILD)/c0_bars_bad.log; then \
+	  echo "PASS c0_bars_bad fails: $$(grep -m 1 '^FAIL.*clock transition' $(BUILD)/c0_bars_bad.log)"; \
+	else \
+	  echo "FAIL c0_bars_bad does not fail on the clock transition"; cat $(BUILD)/c0_bars_bad.log; status=1; \
+	fi; exit $$status
+
+# A new base against the released A0 layout of its level: macro places, pins and the supply grid.
+# Its case must fail on a moved macro.
+RELEASED_DEF_mrt_subtree := build/mrt_subtree/pnr/8_finish.def
+RELEASED_DEF_mrt := build/mrt/pnr/8_finish.def
+
+.PHONY: check-footprint-mrt_subtree check-footprint-mrt check-footprint-cases
+check-footprint-mrt_subtree check-footprint-mrt: check-footprint-%:
+	timeout $(CHECK_TIMEOUT) python3 scripts/eco_limits.py --mode footprint $(RELEASED_DEF_$*) $(LAYOUT_DEF_$*)
+
+check-footprint-cases:
+	@python3 scripts/eco_limits.py --mode footprint tests/cases/eco_start.def tests/cases/eco_within_limits_good.def > /dev/null \
+	  && echo "PASS eco_within_limits_good keeps the footprint" || { echo "FAIL eco_within_limits_good fails the footprint"; exit 1; }
+	@if python3 scripts/eco_limits.py --mode footprint tests/cases/eco_start.def tests/cases/eco_moved_macro_bad.def > $(BUILD)/footprint_case.log 2>&1; then \
+	  echo "FAIL eco_moved_macro_bad keeps the footprint"; exit 1; \
+	fi; grep -q "^FAIL macros" $(BUILD)/footprint_case.log || { echo "FAIL eco_moved_macro_bad does not fail on macros"; exit 1; }; \
+	echo "PASS eco_moved_macro_bad fails: $$(grep -m 1 '^FAIL macros' $(BUILD)/footprint_case.log)"
+
+# A metal-only change against its base: every cell, macro, pin, the supply grid and the clock
+# nets' wires. Each bad case must fail on what it changes.
+METAL_CASES_BAD := metal_moved_strap_bad:power metal_clock_wire_bad:clock metal_moved_cell_bad:cells
+
+.PHONY: check-metal-cases
+check-metal-cases:
+	@mkdir -p $(BUILD)
+	@python3 scripts/eco_limits.py --mode metal tests/cases/metal_start.def tests/cases/metal_change_good.def > /dev/null \
+	  && echo "PASS metal_change_good passes" || { echo "FAIL metal_change_good fails"; exit 1; }
+	@for case in $(METAL_CASES_BAD); do \
+	  name=$${case%%:*}; limit=$${case#*:}; \
+	  if python3 scripts/eco_limits.py --mode metal tests/cases/metal_start.def tests/cases/$$name.def > $(BUILD)/metal_case.log 2>&1; then \
+	    echo "FAIL $$name passes"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$limit" $(BUILD)/metal_case.log || { echo "FAIL $$name does not fail on $$limit"; exit 1; }; \
+	  echo "PASS $$name fails: $$(grep -m 1 "^FAIL $$limit" $(BUILD)/metal_case.log)"; \
+	done
+
+# Spare cells by the level's plan: kinds, counts, the gate and flip-flop rules, rows and reach
+SPARE_LEFS_mrt_subtree := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SPARE_LEFS_mrt := $(SPARE_LEFS_mrt_subtree) $(BLOCK_LEFS_mrt)
+spare_check = timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level $1 --plan flow/spares-$1.tcl --def $2 \
+	$(foreach lef,$(SPARE_LEFS_$1),--lef $(lef))
+
+.PHONY: check-spares-mrt_subtree check-spares-mrt check-spare-cases
+check-spares-mrt_subtree check-spares-mrt: check-spares-%:
+	$(call spare_check,$*,$(LAYOUT_DEF_$*))
+
+# The check on faults planted in copies of the routed layouts: a spare flip-flop with its scan
+# enable tied, a spare gate with a floating input, a spare flip-flop in a column row. Each case names
+# the words that its FAIL line must hold.
+SPARE_CASES_mrt_subtree := ff_scan_enable_tied:SE gate_input_floating:floating
+SPARE_CASES_mrt := $(SPARE_CASES_mrt_subtree) column_flip_flop:column
+
+.PHONY: check-spare-cases-mrt_subtree check-spare-cases-mrt
+check-spare-cases: check-spare-cases-mrt_subtree check-spare-cases-mrt
+check-spare-cases-mrt_subtree check-spare-cases-mrt: check-spare-cases-%:
+	@rm -rf $(BUILD)/checks/spare_cases/$* && mkdir -p $(BUILD)/checks/spare_cases/$*
+	@python3 tests/cases/plant_spare_faults.py $(LAYOUT_DEF_$*) $(BUILD)/checks/spare_cases/$* \
+	  > $(BUILD)/checks/spare_cases/$*/plant.log 2>&1 || { echo "FAIL no faults planted in $*"; cat $(BUILD)/checks/spare_cases/$*/plant.log; exit 1; }
+	@status=0; for case in $(SPARE_CASES_$*); do \
+	  name=$${case%%:*}; words=$${case#*:}; log=$(BUILD)/checks/spare_cases/$*/$$name.log; \
+	  if $(call spare_check,$*,$(BUILD)/checks/spare_cases/$*/$$name.def) > $$log 2>&1; then \
+	    echo "FAIL $* $$name passes"; status=1; \
+	  elif grep -q "^FAIL.*$$words" $$log; then \
+	    echo "PASS $* $$name fails: $$(grep -m 1 "^FAIL.*$$words" $$log)"; \
+	  else \
+	    echo "FAIL $* $$name does not fail on '$$words'"; grep '^FAIL' $$log | head -n 3; status=1; \
+	  fi; \
+	done; exit $$status
+
+# C0's own checks on both levels
+.PHONY: checks-c0
+checks-c0: check-c0-bars check-footprint-cases check-footprint-mrt_subtree check-footprint-mrt check-metal-cases \
+	check-spares-mrt_subtree check-spares-mrt check-spare-cases check-scan-mrt_subtree check-scan-mrt \
+	check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt check-utilization check-channels \
+	check-hold-grade-mrt_subtree check-hold-grade-mrt check-flat-timing check-port-buffers
