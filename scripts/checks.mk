@@ -343,3 +343,16 @@ checks-c0: check-c0-bars check-footprint-cases check-footprint-mrt_subtree check
 	check-spares-mrt_subtree check-spares-mrt check-spare-cases check-scan-mrt_subtree check-scan-mrt \
 	check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree check-slvt-mrt check-utilization check-channels \
 	check-hold-grade-mrt_subtree check-hold-grade-mrt check-flat-timing check-port-buffers
+
+# The trial metal-only change on the C0 top against C0: every cell, macro, pin, the supply grid and the
+# clock nets' wires, then flat timing with the trial's netlist and parasitics
+.PHONY: check-trial check-flat-timing-trial
+check-trial:
+	timeout $(CHECK_TIMEOUT) python3 scripts/eco_limits.py --mode metal $(LAYOUT_DEF_mrt) $(BUILD)/mrt/trial/9_trial.def
+
+check-flat-timing-trial: FLAT_REVISION = trial
+check-flat-timing-trial: FLAT_SDC_PREFIX = constraints/mrt$(SDC_GRADE)
+check-flat-timing-trial: FLAT_NETLISTS = $(BUILD)/mrt/trial/9_trial.v $(BUILD)/mrt_subtree/pnr/8_finish.v
+check-flat-timing-trial: FLAT_SPEF = $(BUILD)/mrt/trial/9_trial.spef
+check-flat-timing-trial: $(BUILD)/mrt/trial/9_trial.odb $(FLAT_BLOCK_SPEF)
+	$(flat_timing)
