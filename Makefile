@@ -135,7 +135,20 @@ signoff-inputs-grade: gds views
 # Sign-off of stepping C0 in the same order, after the released A0 layouts that its frozen tables
 # and footprint checks compare with: its two configurations, record then release, its own checks and
 # its hand-off views
-.PHONY: signoff-c0
+.PHONY: signoff-c0 signoff-trial
 signoff-c0:
 	$(MAKE) GRADE= gds
 	$(MAKE) GRADE=c0 signoff-grade
+
+# The trial metal-only change on the C0 top, not for release: its frozen table, timing and layout,
+# in a folder of its own, then its ECO check and flat timing. With --only the verdict is PARTIAL, so the
+# run passes when no group it ran failed.
+TRIAL_CHECKS := frozen,timing,placement,routing,grid
+signoff-trial:
+	$(MAKE) GRADE=c0 trial
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/mrt-c0-trial.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_CHECKS) --out $(SIGNOFF_OUT)/mrt-c0-trial \
+	  > $(SIGNOFF_OUT)/mrt-c0-trial.log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/mrt-c0-trial.log; \
+	  test $$status = 0 && tail -n 1 $(SIGNOFF_OUT)/mrt-c0-trial.log | grep -q '^SIGNOFF PARTIAL' \
+	  && ! grep -q '^FAIL' $(SIGNOFF_OUT)/mrt-c0-trial.log
+	$(MAKE) GRADE=c0 check-trial check-flat-timing-trial

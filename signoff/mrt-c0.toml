@@ -22,7 +22,7 @@ gds = "build/c0/mrt/final.gds"
 
 # A drop-in replacement for the released A0: its ports, pin shapes, pin order, outline and the
 # power-only layers M8 and M9 are A0's. Macro places and supply straps are compared with A0 by
-# make GRADE=c0 check-c0-footprint.
+# make GRADE=c0 check-footprint-LEVEL.
 [frozen]
 start = "build/mrt/pnr/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline"]

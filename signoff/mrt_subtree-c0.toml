@@ -60,7 +60,7 @@ def = "build/c0/mrt_subtree/pnr/8_finish.def"
 gds = "build/c0/mrt_subtree/final.gds"
 
 # A drop-in replacement for the released A0: its ports, pin shapes, pin order and outline are A0's.
-# Macro places and supply straps are compared with A0 by make GRADE=c0 check-c0-footprint.
+# Macro places and supply straps are compared with A0 by make GRADE=c0 check-footprint-LEVEL.
 [frozen]
 start = "build/mrt_subtree/pnr/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline"]
