@@ -7,7 +7,8 @@ and the bench run or flow run that covers it. Rows 14 to 16 came from a second r
 the plan, rows 17 to 21 from the review of the changed top floorplan, in which every
 egress port gets a buffer in a column along the die edge, and rows 22 to 27 from the
 review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
-band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250.
+band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250,
+and rows 30 to 36 from the review of stepping C0 and its spare cells.
 Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -277,3 +278,72 @@ Bench runs are named by their plusargs (``test=NAME``).
        the pin faces.
      - The table of queue RAM slack in runs/grade_1250_start.rst, and the grade's sign-off
        setup and FF hold in release 2.0's runs R28 to R31 (runs/release_2_0.rst).
+   * - 30
+     - A spare flip-flop in chain 17 has SI, SE and CLK connected and QN on the next SI, so
+       a check that wants every spare input tied and its output open fails on it. Built to
+       pass that check it would sit in no chain, and with SE tied low it would load D on
+       every shift clock, so every bit behind it reads a constant. A don't-touch flip-flop
+       also stops the tree builder.
+     - serious
+     - Two rules. A spare gate has every input tied and its output open. A spare
+       flip-flop has D tied, CLK on the ungated tree of its domain, SI, SE and QN in a
+       chain of that domain with QN driving only the next SI, and is placed FIRM but not
+       don't-touch.
+     - The spare-cell check on both C0 levels, which fails on a planted flip-flop with SE
+       tied and on a gate with a floating input (``make GRADE=c0 check-spare-cases``), and
+       scan shift through every chain with the spares in them.
+   * - 31
+     - No top wire crosses a partition from east to west. A fix gating eg_valid[0] from the
+       register block runs down the spine, through the channel between the pair and up
+       the column, and the last two legs (238 to 287 um) give about 139 ps of transition
+       with no spare between.
+     - serious
+     - Routes run through the channel between a pair or along the north or south edge. A
+       strong spare buffer stands at each end of each channel and at each group's column
+       site, and no unbuffered stretch is longer than the strong buffer drives within
+       120 ps.
+     - The trial metal-only change on the C0 top (runs/c0_trial.rst): slew, setup at SS and
+       hold at FF on every leg, and flat timing.
+   * - 32
+     - A column row has 1.080 um beside its tap and SDFHx1 is 1.350 um wide, so no
+       flip-flop fits in a column, and flip-flop reach at the egress link buffers cannot be
+       met there.
+     - serious
+     - A column holds only cells that fit beside its tap (2-input gates, inverters, buffers
+       up to BUFx12f, ties). Flip-flop reach from a link buffer is measured along the
+       channel route to the spine, and a registered link fix uses a spine flip-flop.
+     - The spare-cell check's rows and reach by kind, which fails on a planted flip-flop in
+       a column row.
+   * - 33
+     - The kit's libraries hold no multiplexer cell, so a kind "2-input multiplexer" has no
+       master.
+     - minor
+     - A multiplexer is an AO22 with an inverter on its select, and a register bit may
+       need an inverter since the flip-flops have only QN.
+     - The spare-cell check, which lists kinds by kit cell.
+   * - 34
+     - The partition has room for a spare set under 56%, so leaving it without spares
+       keeps C0 from being a base of both levels.
+     - minor
+     - The partition has spares too. Their count comes from the room that 56% leaves once
+       the partition is repaired to B0's figures (the plan's section on C0).
+     - Utilization of the routed C0 partition against 56%, spares counted.
+   * - 35
+     - A fresh C0 layout moves most cells and adds flip-flops, so B0's ECO limits all fail
+       on it, while nothing holds its outline, pins, macros and grid to the released ones.
+     - minor
+     - C0's bars are B0's figures in its constraints. Each C0 configuration has a [frozen]
+       table against the released A0 layout of its level (ports, pins, pin order, outline,
+       and at the top M8 and M9), and the footprint check compares macros, pins and grid.
+     - Both C0 sign-off runs with their [frozen] tables, and the footprint check failing on
+       its case with a moved macro.
+   * - 36
+     - The clock tree item compares cells, places and sinks, but the router may move clock
+       trunks, and top hold at FF is a few ps. A later change's table that froze neither
+       the clock wires nor the grid would miss both.
+     - minor
+     - A later metal-only change keeps base_layers, ports, pins, pin order, outline and the
+       clock tree, and at the top M8 and M9. The ECO check's metal mode compares the supply
+       wires and the clock nets' wires with C0, and flat hold at FF is timed again.
+     - The trial metal-only change with that table, its ECO check (which fails on its cases
+       with a moved strap, a moved clock wire and a moved cell) and flat timing.

@@ -680,3 +680,206 @@ SRAM clocks
     over 130 ps of setup with the 50 ps advance, so each keeps 50 ps: taking advance off
     would only move hold to the pin faces, and more of it would take setup from the inputs
     for read data that already has 300 ps to spare.
+
+Stepping C0
+~~~~~~~~~~~
+
+Neither released base carries spare cells, and B0's top is its A0, so a functional fix after
+tapeout would need new base masks. C0 is the next base of both levels at 1.06 GHz. It carries
+spare cells, so that a later fix can be made in the metal layers alone, and its flow meets
+B0's figures from the start (10 ps of hold uncertainty at SS and FF, 120 ps of data
+transition, 80 ps on clocks). Everything else is the released block's: C0 lays out A0's
+netlists, and keeps the outlines, pins, floorplans, macro places, grids and port buffer
+columns, so it drops in where A0 stands. It is variant ``c0`` (``make GRADE=c0``), with
+constraints ``constraints/LEVEL.c0.MODE.sdc``, settings ``flow/LEVEL-c0.tcl`` read over the
+level's own, the spare plan ``flow/spares-LEVEL.tcl`` and the build folder ``build/c0``.
+
+Where fixes land
+    A late fix is most often in control logic: a register bit and its decode, an enable, a
+    condition in a node's admission or credit logic, or a gate on a link's valid or credit.
+    It is seldom on a 128-bit or 256-bit data bus. So a spare site stands at each unit's
+    control logic, found by query as the mean place of the unit's narrow registers (16 bits
+    or fewer, which leaves the data buses out), and at the link controls, found from the
+    ports and port buffers. No site is given by coordinates.
+
+.. list-table:: Spare sites
+   :header-rows: 1
+
+   * - Level
+     - Sites
+     - Found by
+     - Cluster
+   * - mrt_subtree
+     - entry link, entry queue, third-level node and its two queues, both fourth-level
+       nodes, the four leaf units and the four leaf queues (15)
+     - the unit's narrow registers; the entry link's are the partition's own registers
+     - logic
+   * - mrt_subtree
+     - egress link of each group (4)
+     - the group's eg_valid and eg_credit pins
+     - link
+   * - mrt
+     - ingress, ingress queue, register block (core side), register port (reg_clk side),
+       core reset, root node and its two queues, both second-level nodes, the four partition
+       links (15)
+     - the unit's narrow registers
+     - logic
+   * - mrt
+     - north link controls (1)
+     - the in_valid and in_credit pins
+     - logic
+   * - mrt
+     - column site of each egress group (16)
+     - the group's eg_valid and eg_credit port buffers, in the column rows they leave free
+     - column
+   * - mrt
+     - both ends of the channel between each pair of partitions (4)
+     - the gap between the pair, beside the spine and in the column
+     - channel
+
+Kinds
+    The mix covers a small register with its write decode and read-back, and a gate on a
+    few link control signals. The kit has no multiplexer cell, so a multiplexer is an AO22
+    with an inverter on its select. Its flip-flops have only an inverting output, so a
+    register bit may need an inverter too, and each logic cluster has two.
+
+.. list-table:: Spare kinds
+   :header-rows: 1
+
+   * - Kind
+     - Kit cell
+     - Width
+     - Clusters
+   * - flip-flop
+     - SDFHx1_ASAP7_75t_L
+     - 1.350 um
+     - logic
+   * - 2-input NAND, NOR, AND, OR
+     - NAND2x1, NOR2x1, AND2x2, OR2x2 (_ASAP7_75t_L)
+     - 0.324 um
+     - logic, link, column
+   * - AND-OR, multiplexer
+     - AO21x1, AO22x1
+     - 0.324, 0.486 um
+     - logic
+   * - OR-AND
+     - OA21x2
+     - 0.378 um
+     - logic
+   * - XOR
+     - XOR2x1
+     - 0.648 um
+     - logic
+   * - inverter
+     - INVx2
+     - 0.216 um
+     - logic (2), link, column, channel
+   * - weak buffer
+     - BUFx2
+     - 0.270 um
+     - logic
+   * - strong buffer
+     - BUFx6f in the partition, BUFx12f at the top
+     - 0.540, 0.972 um
+     - all
+   * - tie high
+     - TIEHIx1
+     - 0.162 um
+     - logic
+   * - tie low, which ties the cluster's inputs
+     - TIELOx1
+     - 0.162 um
+     - all
+
+A logic cluster holds 15 cells (one of each kind, two inverters and its tie), a link or column
+cluster 7 (strong buffer, NAND2, NOR2, AND2, OR2, inverter, tie) and a channel end 3 (strong
+buffer, inverter, tie).
+
+Counts
+    The top's count is set near 2% of its cells: 16 logic clusters, 16 column sites and 4
+    channel ends give 364 cells (40.9 um2), 1.97% of the 18,446 that the spare-cell check
+    counts. The partition's count is set by the room under 56%. Repaired to B0's figures
+    without spares, the first C0 partition read 54.4% at global route, which leaves about
+    110 um2 of its 6,950 um2 free area. A0 gained nothing more from global route to the
+    routed layout (55.1% at both). 15 logic and 4 link clusters give 253 cells (26.9 um2,
+    0.39 points), 1.21% of its 20,834 cells, so the routed partition stays below 56% with
+    room for the spread between layouts.
+
+Reach
+    The spare-cell check measures, for every register and link control buffer, the distance
+    along routable paths to the nearest spare of each kind. In the partition that is the
+    Manhattan distance. At the top a column and the spine meet only through the channel
+    between a pair or along the north or south edge, since no top wire crosses a partition
+    from east to west (M7 is vertical, M8 and M9 carry power and the partitions block M1 to
+    M6), so a path between them runs through the nearer of those crossings. The plan's
+    bounds come from the C0 layouts with some room.
+
+.. list-table:: Reach of the nearest spare of each kind
+   :header-rows: 1
+
+   * - Kinds
+     - mrt_subtree bound
+     - mrt bound
+     - Worst on the C0 layouts
+   * - NAND2, NOR2, AND2, OR2, inverter, strong buffer
+     - 45 um
+     - 50 um
+     - 41.2 um (partition), 45.4 um (top)
+   * - flip-flop, AO22, AO21, OA21, XOR, weak buffer, tie high
+     - 110 um
+     - 300 um
+     - 105.1 um (partition, a leaf's egress data register at the north edge); 294.4 um
+       (top, from group 15's column port buffers along the south edge to the spine)
+
+Routes to the columns
+    A net from the spine to a column runs through the channel between the partitions of a
+    pair (4.128 um) or along the north or south edge, then along the column. From the
+    register block to the farthest group that is about 400 um. So a strong spare buffer
+    stands at each end of each channel and at each group's column site. A column row is
+    1.188 um wide with its tap in it, which leaves 1.080 um beside the tap, or 0.540 um
+    beside a port buffer. The plan's first figure of 1.188 um was the whole row, so the
+    strongest buffer that fits is BUFx12f (0.972 um), not BUFx16f, and no flip-flop fits. A
+    registered fix at an egress link uses a spine flip-flop by the channel route. In the
+    trial below, BUFx12f drove a 158 um spine leg to both channels' spine ends at 96.7 ps at
+    SS. The trial keeps every unbuffered stretch under 120 um, which the group sites (about
+    50 um apart along a column) always allow.
+
+How a spare is built in
+    ``flow/spares.tcl`` creates the spares after global placement, before the scan stitch,
+    on free sites nearest each target, and places them FIRM, so that no later step moves
+    them. Every name begins with ``spare_``. A spare gate has every input on its cluster's
+    tie cell and its output open, and it and its tie are don't-touch, so that no repair
+    removes or resizes them. A spare flip-flop has D on the tie, CLK on its domain's clock
+    port net before the tree is built (so it hangs on the ungated tree), SE on scan_en and SI
+    on the scan inputs' temporary tie, so that the stitch puts it into a chain of its domain
+    with its QN driving the next scan input. It is not don't-touch, since the tree builder
+    stops on such a flip-flop. Spares count as cells everywhere. Hold repair names its
+    buffers ``hold`` and a number, so no spare counts as a hold buffer.
+
+C0 settings
+    The repair margins beyond B0's figures stay those of A0, 4 ps of hold in the partition
+    and 1 ps at the top and 5% of slew, since they come from the measured differences between
+    the flow and sign-off and between a partition alone and flat timing. Three partition
+    settings follow from B0's figures. With 120 ps the timing-driven placer kept its own
+    repair buffers (25,614 cells and 58.7% at placement, against A0's 22,488 and 54.6%), as
+    it did for the grade, so its repairs are left virtual. Slew repair then split the
+    third-level forks' 75 um branches with buffers at the west units' mouth onto the
+    channel, where global route left two gcells over capacity with and without the spares,
+    so the fork buffer is BUFx6f. Slew repair also skipped the inverted test_mode net, which
+    func holds constant, and sign-off read 316 ps there, so that port is freed for one slew
+    repair before routing (``flow_static_ports``).
+
+Frozen footprint
+    Each C0 configuration has a [frozen] table against the released A0 layout of its level
+    that keeps ports, pins, pin order and outline, and at the top M8 and M9.
+    ``make GRADE=c0 check-footprint-LEVEL`` compares the macro places, pins and supply
+    grid with A0 as well, and fails on its case with a moved macro.
+
+A later metal-only change
+    A fix on C0 keeps its base layers (the same cells in the same places, fill too) and
+    changes only wires and vias. Its [frozen] table keeps base_layers, ports, pins, pin
+    order, outline and the clock tree, and at the top M8 and M9. Since the router may move
+    clock trunks, which the clock tree item does not compare, the project's ECO check
+    (``eco_limits.py --mode metal``) also compares the supply wires and the clock nets'
+    wires with C0, and flat hold at FF is timed again. The trial change (runs/c0_trial.rst)
+    is such a change.
