@@ -31,10 +31,14 @@ include scripts/checks.mk
 
 LEVELS := mrt_subtree mrt
 
-# C0's netlists are A0's, made by A0's synthesis
+# C0's netlists are A0's, made by A0's synthesis. Its four-state reset runs on its routed netlists,
+# which hold the spares.
 ifeq ($(GRADE),c0)
 build/mrt_subtree/synth/synth.v build/mrt/synth/synth.v:
 	$(MAKE) GRADE= $@
+
+SYNTH_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/pnr/8_finish.v
+SYNTH_NETLISTS_mrt = $(BUILD)/mrt/pnr/8_finish.v $(BUILD)/mrt_subtree/pnr/8_finish.v
 endif
 SIGNOFF_OUT := build/signoff
 
