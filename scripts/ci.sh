@@ -38,6 +38,12 @@ step grade-bars make GRADE=1250 check-grade-bars
 step grade-place make GRADE=1250 synth-mrt_subtree mrt_subtree-place check-floorplan-mrt_subtree
 step grade-early-mrt_subtree signoff run signoff/mrt_subtree-1250.toml --early build/1250/mrt_subtree/pnr/4_place.def \
     --out build/ci/early-mrt_subtree-1250
+step c0-bars make GRADE=c0 check-c0-bars check-footprint-cases check-metal-cases
+step c0-place make GRADE=c0 mrt_subtree-place check-floorplan-mrt_subtree
+step c0-spares make GRADE=c0 check-spares-mrt_subtree check-spare-cases-mrt_subtree \
+    LAYOUT_DEF_mrt_subtree=build/c0/mrt_subtree/pnr/4_place.def
+step c0-early-mrt_subtree signoff run signoff/mrt_subtree-c0.toml --early build/c0/mrt_subtree/pnr/4_place.def \
+    --out build/ci/early-mrt_subtree-c0
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
