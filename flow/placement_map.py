@@ -1,4 +1,4 @@
-# Placement picture of a placed level: macros, cell density and the port buffer columns
+# Placement picture of a placed level: macros, cell density, the port buffer columns and spare cells
 # klayout -zz -r flow/placement_map.py -rd in_def=DEF -rd lef_files="A.lef B.lef .." -rd out_png=PNG
 import re
 from collections import defaultdict
@@ -28,6 +28,7 @@ tile = 2.0
 density = defaultdict(float)
 macros = []
 column_cells = []
+spares = []
 pattern = r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM|LOCKED) \( (\S+) (\S+) \) (\S+)"
 for name, master, x, y, orient in re.findall(pattern, definition, re.M):
     if master not in size:
@@ -39,6 +40,8 @@ for name, master, x, y, orient in re.findall(pattern, definition, re.M):
     box = pya.DBox(left, bottom, left + width, bottom + height)
     if width > 10 or height > 10:
         macros.append(box)
+    elif name.startswith("spare_"):
+        spares.append(box)
     elif name.startswith("port_buffer_") or name.startswith("column_tap_"):
         column_cells.append(box)
     else:
@@ -57,6 +60,10 @@ for box in macros:
 column_layer = canvas.layer(3000, 0)
 for box in column_cells:
     picture.shapes(column_layer).insert(box)
+# A spare is a few sites wide, so each gets a marker large enough to see
+spare_layer = canvas.layer(5000, 0)
+for box in spares:
+    picture.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
 die_layer = canvas.layer(4000, 0)
 picture.shapes(die_layer).insert(die)
 
@@ -82,9 +89,10 @@ show("2000/0@1", 0x4A6A8A)
 for level in range(6):
     show(f"{1000 + level}/0@1", (40 + 40 * level) << 16 | (40 + 40 * level) << 8 | 60)
 show("3000/0@1", 0xFFB000, width=2)
+show("5000/0@1", 0x00E060, width=2)
 show("4000/0@1", 0xFFFFFF, fill=False, width=2)
 view.zoom_fit()
 height = 800
 width = int(height * die.width() / die.height())
 view.save_image(out_png, width, height)
-print(f"placement_map: {len(macros)} macros, {len(column_cells)} column cells, wrote {out_png}")
+print(f"placement_map: {len(macros)} macros, {len(column_cells)} column cells, {len(spares)} spares, wrote {out_png}")
