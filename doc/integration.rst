@@ -98,6 +98,23 @@ checkout of commit 4a09707, the call of sign-off runs R28 to R31 (runs/release_2
 1.06 GHz partition, but its own netlist, layout and timing models: a top of one grade must
 be built with the partition views of the same grade.
 
+Stepping C0 is a drop-in replacement for the released block. At both levels its ports,
+pin shapes, pin order and outline are A0's, as are its macro places and supply grid, and at
+the top the power-only layers M8 and M9. It carries spare cells for a later metal-only fix,
+and meets B0's 10 ps of hold uncertainty and 120 ps of data transition without an ECO.
+``make GRADE=c0 handoff`` writes the same views of each level from C0's routed databases
+under build/c0/handoff/c0/LEVEL, with C0's constraints, and ``make signoff-c0`` builds them
+too. Release 2.1's were built by that call on a clean checkout of commit 6c94f44, the call of
+sign-off runs R35 to R38 (runs/release_2_1.rst). C0's partition has its own layout and timing
+models, so a C0 top must be built with C0's partition views.
+
+Every spare's name begins with ``spare_``, followed by its site, its kind and a number
+(``spare_registers_ff0``); the plan's section "Stepping C0" lists the sites and kinds. A
+spare gate has its inputs on its site's tie cell (``spare_SITE_tie``) and its output open. A
+spare flip-flop is on its domain's clock tree and in a scan chain. A metal-only change on C0
+is judged with the frozen table of signoff/mrt-c0-trial.toml and ``make GRADE=c0
+check-trial``, as the trial change in runs/c0_trial.rst was.
+
 The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
 Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
 sign-off give such paths 10% of derate in place of 5%. The leaf also relies on the SRAM

@@ -694,6 +694,61 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 20,584, 18,440
      - 3,903.3, 2,739.0
+   * - C1 to C8, stepping C0: partition layouts with spares (runs/c0_layouts.rst)
+     - before a3a9f74, C8 at a3a9f74
+     - mrt_subtree-c0
+     - placement to GDS; C2, C3 and C6 stopped at global route
+     - +48.3 to +156.7 (flow)
+     - 0
+     - +2.8 to +5.1 (10 ps, flow)
+     - 2, 2, 0, 0, 3, 0, 0 (C2 to C8)
+     - 0
+     - 25,614 (C1) to 22,448 (C8, with taps)
+     - utilization 52.9% to 58.7%; C8 54.92%
+   * - C9, C0 top on C8
+     - a3a9f74
+     - mrt-c0
+     - GDS
+     - +96.8 (flow); flat +95.7
+     - 0
+     - +2.9 (10 ps, flow), flat +2.9
+     - 0
+     - 0
+     - 18,446
+     -
+   * - R32, first sign-off of C4 (record run, working build)
+     - a3a9f74 (before its last settings)
+     - mrt_subtree-c0
+     - FAIL electrical: 7 pins at 316 ps on the inverted test_mode net; replaced by R33 before its verdict
+     -
+     - 0
+     -
+     -
+     - 0
+     - 22,480
+     -
+   * - R33, R34, sign-off of C8 and C9 (record runs, working build)
+     - 64dc329
+     - mrt_subtree-c0, mrt-c0
+     - PASS, PASS (levels read R33)
+     - +105.5, +101.8
+     - 0
+     - +3.4, +2.2 (10 ps)
+     -
+     - 0
+     - 20,834, 18,446
+     - 3,840.6, 2,740.0
+   * - T1, trial metal-only change on C9 (runs/c0_trial.rst)
+     - 64dc329
+     - mrt-c0
+     - routed, ECO check and flat timing pass
+     - +54.7 (flow); flat +29.0
+     - 0
+     - +2.9 (10 ps, flow), flat +2.9
+     -
+     - 0
+     - 18,446, none added
+     -
 
 Records
 -------
@@ -714,3 +769,5 @@ Records
 * ``mutant_survivors.rst``: the six surviving mutants of release 1.1, the tests that catch four, the partition bench, and why the other two cannot be caught.
 * ``grade_1250_start.rst``: the release layouts timed at 0.800 ns by class, the first grade layouts (G1 to G4) and the SRAM clock choice.
 * ``release_2_0.rst``: the closing runs of release 2.0, the speed grade 1250, and the 1.06 GHz DEFs rebuilt beside it.
+* ``c0_layouts.rst``: stepping C0's layouts with spares (C1 to C9), their global-route overflow and the test_mode net.
+* ``c0_trial.rst``: the trial metal-only change on the C0 top, its route, slew and slack per leg.
