@@ -1,3 +1,49 @@
+Release 2.1
+===========
+
+Release 2.1 of Pupuke-MRT is the code of commit 6c94f44. It adds stepping C0, the next base
+of both levels at 1.06 GHz. C0 lays out the A0 netlists of the frozen RTL (commit ca1bb87)
+in A0's outlines, pins, floorplans, macro places, grids and port buffer columns, so it is a
+drop-in replacement for the released block. Its constraints carry B0's 10 ps of hold
+uncertainty and 120 ps of data transition from the start, and it carries spare cells at
+both levels, so that a later fix can be made in the metal layers alone. The figures come
+from one ``make signoff-c0`` and one ``make signoff-trial`` on a clean checkout of commit
+6c94f44: runs R35 to R39 (runs/release_2_1.rst).
+
+What is signed off
+------------------
+
+* C0 at both levels: SIGNOFF PASS on signoff/mrt_subtree-c0.toml (R35) and
+  signoff/mrt-c0.toml (R36), with the release check passing on both (R37, R38). Each
+  configuration has a [frozen] table against the released A0 layout of its level.
+* The speed grade 1250 as in release 2.0, and the 1.06 GHz design as in release 1.2: A0 of
+  both levels and B0 of the partition. Their DEFs, rebuilt in the same checkout, equal
+  release 2.0's byte for byte. B0 of the top stays open on sign-off's frozen check (a tool
+  row in signoff/pending, with ``make check-eco-mrt`` standing in).
+
+What is new
+-----------
+
+* Spare cells: 253 in the partition (1.21% of its cells) and 364 at the top (1.97%), in
+  clusters at each unit's control logic, the link controls, each egress group's column site
+  and both ends of each channel, placed after global placement by ``flow/spares.tcl`` from
+  the plan of each level (``flow/spares-LEVEL.tcl``). The plan's section "Stepping C0"
+  derives their sites, kinds, counts and reach.
+* Constraints of C0 by level and mode (``constraints/LEVEL.c0.MODE.sdc``) and settings over
+  each level's (``flow/LEVEL-c0.tcl``): the partition's placer repairs stay virtual, its
+  write-data forks use BUFx6f, and the static test_mode net gets one slew repair before
+  routing.
+* ``make GRADE=c0 ...`` builds and checks C0 in build/c0, and ``make signoff-c0`` signs it off
+  from a clean checkout. Its own checks add the spare-cell check with planted faults, the
+  footprint check against A0 and the bars check with an 80 ps clock transition.
+* A trial metal-only change on the C0 top (``make signoff-trial``, not for release) and the
+  ECO check's metal-only mode, which compares every cell, the supply wires and the clock
+  nets' wires with the base.
+
+C0 needed no RTL change. Its thinnest figure is the top's hold at FF, +2.2 ps in sign-off
+and +2.9 ps flat with 10 ps of uncertainty. The SRAM's timing view is still typical only,
+so figures on SRAM paths, power and IR drop remain estimates.
+
 Release 2.0
 ===========
 
