@@ -47,6 +47,22 @@ mrt-b0,setup_slack_ns,0.087169
 mrt-b0,synth_cells,10319
 mrt-b0,timed_endpoints,19351
 mrt-b0,wire_length_um,203391
+mrt-c0,bench_cycles_per_cell,4
+mrt-c0,bench_egress_cycles_per_flit,1
+mrt-c0,bench_latency_cycles,22
+mrt-c0,cell_area_um2,2739.99
+mrt-c0,core_area_um2,99179.2
+mrt-c0,die_area_um2,99274.3
+mrt-c0,excepted_endpoints,344
+mrt-c0,exceptions,10
+mrt-c0,hold_slack_ns,0.002181
+mrt-c0,max_delays_ns,0.943
+mrt-c0,period_ns,0.943
+mrt-c0,power_mw,219.793
+mrt-c0,setup_slack_ns,0.101757
+mrt-c0,synth_cells,10319
+mrt-c0,timed_endpoints,19383
+mrt-c0,wire_length_um,203334
 mrt_subtree,bench_cycles_per_cell,4
 mrt_subtree,bench_egress_cycles_per_flit,1
 mrt_subtree,bench_latency_cycles,22
@@ -95,3 +111,19 @@ mrt_subtree-b0,setup_slack_ns,0.180478
 mrt_subtree-b0,synth_cells,15968
 mrt_subtree-b0,timed_endpoints,29785
 mrt_subtree-b0,wire_length_um,259755
+mrt_subtree-c0,bench_cycles_per_cell,4
+mrt_subtree-c0,bench_egress_cycles_per_flit,1
+mrt_subtree-c0,bench_latency_cycles,22
+mrt_subtree-c0,cell_area_um2,3840.63
+mrt_subtree-c0,core_area_um2,10887.2
+mrt_subtree-c0,die_area_um2,17971.9
+mrt_subtree-c0,excepted_endpoints,248
+mrt_subtree-c0,exceptions,6
+mrt_subtree-c0,hold_slack_ns,0.003433
+mrt_subtree-c0,max_delays_ns,0.943
+mrt_subtree-c0,period_ns,0.943
+mrt_subtree-c0,power_mw,48.9939
+mrt_subtree-c0,setup_slack_ns,0.10547
+mrt_subtree-c0,synth_cells,15968
+mrt_subtree-c0,timed_endpoints,29815
+mrt_subtree-c0,wire_length_um,264819
