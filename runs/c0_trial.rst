@@ -91,7 +91,8 @@ no channel end or group site twice. The stretch from the west channel to group 7
 is over the 120 um that the trial allows, so group 7's leg stops at group 5's site, the last
 site within 120 um of the channel, and no stretch is then longer than 101 um.
 
-Results of T1 (commit in runs/runs.rst):
+Results of T1 (commit in runs/runs.rst), which the release 2.1 call repeated on the same
+layouts (R39, runs/release_2_1.rst) with the same trial DEF:
 
 * The router reported 0 violations and the antenna check none.
 * The ECO check in metal mode (``make GRADE=c0 check-trial``) passed against C9: 549,952
@@ -102,9 +103,15 @@ Results of T1 (commit in runs/runs.rst):
   check-flat-timing-trial``): func SS setup +29.0 ps and hold +19.9 ps, func FF hold +2.9 ps,
   shift SS and FF met, no data or clock slew miss. The trial path is now the top's worst
   setup path (+54.7 ps alone, +29.0 ps flat). FF hold is unchanged from C9.
+* Sign-off with the frozen table of a later metal-only change (R39, ``--only
+  frozen,timing,placement,routing,grid``, runs/excerpts/mrt-c0-trial_R39.txt): all 12 checks
+  that it ran passed. base_layers, ports, pins, pin order, outline, clock tree, M8 and M9 are
+  unchanged; setup at SS +76.0 ps, hold +18.6 ps at SS and +2.2 ps at FF, worst data slew
+  98.9 ps, all with 10 ps of hold uncertainty and the 120 ps limit.
 * The flow's own figures on the trial: worst data slew 96.7 ps, setup at SS +54.7 ps, hold
   at FF +2.9 ps.
 
 What the trial cannot show: it matches no RTL, so equivalence and the bench were not run on
-it. Its function (eg_valid gated by a flip-flop that settles to 1) was not simulated. DRC
-was not run on its GDS beyond the router's own check.
+it. Its function (eg_valid gated by a flip-flop that settles to 1) was not simulated.
+Sign-off's DRC, LVS, power and IR checks were not run on it; the router reported no
+violation.

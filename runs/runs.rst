@@ -749,6 +749,28 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 18,446, none added
      -
+   * - R35 to R38, release 2.1: clean call of make signoff-c0
+     - 6c94f44
+     - mrt_subtree-c0, mrt-c0, then both with ``--release``
+     - PASS, PASS, PASS, PASS
+     - +105.5, +101.8, +105.5, +101.8
+     - 0
+     - +3.4, +2.2, +3.4, +2.2 (10 ps)
+     -
+     - 0
+     - 20,834, 18,446
+     - 3,840.6, 2,740.0
+   * - R39, trial T1 repeated in the same checkout, ``--only``
+     - 6c94f44
+     - mrt-c0-trial
+     - PARTIAL, 12 run, 12 passed (frozen against C0 passed)
+     - +76.0
+     - 0
+     - +2.2 (10 ps)
+     -
+     - 0
+     - 18,446, none added
+     -
 
 Records
 -------
@@ -771,3 +793,4 @@ Records
 * ``release_2_0.rst``: the closing runs of release 2.0, the speed grade 1250, and the 1.06 GHz DEFs rebuilt beside it.
 * ``c0_layouts.rst``: stepping C0's layouts with spares (C1 to C9), their global-route overflow and the test_mode net.
 * ``c0_trial.rst``: the trial metal-only change on the C0 top, its route, slew and slack per leg.
+* ``release_2_1.rst``: the closing runs of release 2.1, stepping C0, and the released DEFs rebuilt beside it.
