@@ -803,7 +803,7 @@ Counts
     110 um2 of its 6,950 um2 free area. A0 gained nothing more from global route to the
     routed layout (55.1% at both). 15 logic and 4 link clusters give 253 cells (26.9 um2,
     0.39 points), 1.21% of its 20,834 cells, so the routed partition stays below 56% with
-    room for the spread between layouts.
+    room for the spread between layouts (54.92% on the released C0 layout).
 
 Reach
     The spare-cell check measures, for every register and link control buffer, the distance
