@@ -125,8 +125,33 @@ What went unchecked
 * The trial matches no RTL, so equivalence and the bench were not run on it, and its
   function was not simulated. Sign-off's DRC was not run on its GDS; the router reported
   no violation.
-* Sign-off's DRC samples windows of each GDS. The kit's whole-GDS metal rules were not run
-  on C0, and its front-end rules on no layout.
+* Sign-off's DRC samples windows of each GDS. The kit's metal and via rules from M1 up ran
+  on the C0 partition's whole GDS of this call after it ended (``make GRADE=c0
+  drc-metal-mrt_subtree``, 32 minutes with 4 threads) and left 13,482 markers, in the same
+  rules as the grade's and release 1.2's runs of that target. Each rule is among those whose
+  markers R35's DRC lists in its violations file as broken by stock blocks too and does not
+  judge:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Rule
+       - Markers
+     * - V4.M5.AUX.2
+       - 8,725
+     * - M4.S.5
+       - 3,318
+     * - M5.S.5
+       - 1,360
+     * - M4.S.3, M4.S.4
+       - 42, 28
+     * - M1.S.2
+       - 5
+     * - V5.M6.AUX.2, V2.M3.AUX.2
+       - 3, 1
+
+  No rule outside that list was broken. The top's whole GDS was not run, nor the kit's
+  front-end rules on any layout.
 * The SRAM has a typical timing view only and no power model, so SRAM paths, power and IR
   drop are estimates, as in every release.
 * Reach is measured to cell centres along Manhattan paths and the top's crossings; no
