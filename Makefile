@@ -21,6 +21,9 @@ PNR_PLACE_INPUTS_mrt_subtree := flow/spares.tcl flow/spares-mrt_subtree.tcl
 PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl
 endif
 
+# Stepping C1 (make c1 ...) is a functional change made in metal on the routed C0 top, in build/c1
+C1 := build/c1
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -156,3 +159,54 @@ signoff-trial:
 	  test $$status = 0 && tail -n 1 $(SIGNOFF_OUT)/mrt-c0-trial.log | grep -q '^SIGNOFF PARTIAL' \
 	  && ! grep -q '^FAIL' $(SIGNOFF_OUT)/mrt-c0-trial.log
 	$(MAKE) GRADE=c0 check-trial check-flat-timing-trial
+
+# Stepping C1: RTL, testbench and reference model as copies of the frozen ones with the patches in
+# eco/ applied
+C1_PATCHES := eco/c1_rtl.patch $(wildcard eco/c1_bench.patch)
+
+.PHONY: c1-sources
+c1-sources: $(C1)/src/patched.stamp
+
+$(C1)/src/patched.stamp: $(C1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(C1)/src
+	mkdir -p $(C1)/src
+	cp -r rtl tb $(C1)/src/
+	$(foreach patch,$(C1_PATCHES),patch -d $(C1)/src -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+# Synthesis of the patched RTL: the netlist that sign-off's equivalence compares C1's with
+ifneq ($(BUILD),$(C1))
+$(C1)/mrt/synth/synth.v: $(C1)/src/patched.stamp designs/mrt-c1.json tools/synth.tcl tools/synth.mk \
+	  constraints/mrt.func.sdc constraints/mrt.common.sdc
+	$(MAKE) GRADE= BUILD=$(C1) synth_design_mrt=designs/mrt-c1.json $@
+endif
+
+# C1 starts from the routed C0 layouts, which make GRADE=c0 builds
+ifneq ($(GRADE),c0)
+build/c0/%:
+	$(MAKE) GRADE=c0 $@
+endif
+
+.PHONY: c1 signoff-c1
+c1: $(C1)/mrt/final.gds $(C1)/mrt/synth/synth.v eq-c1-edit eq-c1
+
+# Sign-off of stepping C1 from a clean checkout: the released A0 layouts and C0's, whose frozen tables
+# and ECO checks C1 compares with, then C1 itself, the partition's C0 record run that C1's levels
+# check reads, C1's record and release runs, its own checks and its hand-off views
+signoff-c1:
+	$(MAKE) GRADE= gds
+	$(MAKE) GRADE=c0 signoff-inputs-grade
+	$(MAKE) c1
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-release-mrt-c1 checks-c1 handoff-c1
+
+ifeq ($(GRADE),)
+.PHONY: signoff-record-mrt_subtree-c0 signoff-record-mrt-c1 signoff-release-mrt-c1
+signoff-record-mrt_subtree-c0:
+	$(call signoff_run,mrt_subtree-c0,--record,$(SIGNOFF_OUT)/mrt_subtree-c0)
+
+signoff-record-mrt-c1: signoff-record-mrt_subtree-c0
+	$(call signoff_run,mrt-c1,--record,$(SIGNOFF_OUT)/mrt-c1)
+
+signoff-release-mrt-c1: signoff-record-mrt-c1
+	$(call signoff_run,mrt-c1,--release,$(SIGNOFF_OUT)/release/mrt-c1)
+endif

@@ -356,3 +356,50 @@ check-flat-timing-trial: FLAT_NETLISTS = $(BUILD)/mrt/trial/9_trial.v $(BUILD)/m
 check-flat-timing-trial: FLAT_SPEF = $(BUILD)/mrt/trial/9_trial.spef
 check-flat-timing-trial: $(BUILD)/mrt/trial/9_trial.odb $(FLAT_BLOCK_SPEF)
 	$(flat_timing)
+
+# Stepping C1 on the routed C0 top, with the C0 partition: the metal-only change against C0 (every
+# cell and fill, macros, pins, supply grid and clock nets' wires), flat timing, scan shift, the
+# four-state reset on the patched RTL and the C1 netlist, SLVT share, hold and port buffers, the
+# spare cells left and used, and B0's bars in the C0 constraints that C1 keeps
+C1_DEF := $(C1)/mrt/eco/9_c1.def
+C1_NETLISTS := $(C1)/mrt/eco/9_c1.v build/c0/mrt_subtree/pnr/8_finish.v
+C1_BLOCK_LEF := $(abspath build/c0/mrt_subtree/pnr/mrt_subtree.lef)
+C1_SUB_MAKE := $(MAKE) GRADE= BUILD=$(C1) synth_design_mrt=designs/mrt-c1.json
+
+.PHONY: checks-c1 check-c1-metal check-c1-flat-timing check-c1-scan check-c1-reset check-c1-slvt check-c1-hold \
+	check-c1-port-buffers check-c1-spares
+checks-c1: check-c0-bars check-metal-cases check-c1-metal check-c1-flat-timing check-c1-scan check-c1-reset \
+	check-c1-slvt check-c1-hold check-c1-port-buffers check-c1-spares
+
+check-c1-metal: $(C1)/mrt/eco/9_c1.odb
+	timeout $(CHECK_TIMEOUT) python3 scripts/eco_limits.py --mode metal build/c0/mrt/pnr/8_finish.def $(C1_DEF)
+
+check-c1-flat-timing: FLAT_REVISION = c1
+check-c1-flat-timing: FLAT_SDC_PREFIX = constraints/mrt.c0
+check-c1-flat-timing: FLAT_NETLISTS = $(C1_NETLISTS)
+check-c1-flat-timing: FLAT_SPEF = $(C1)/mrt/eco/9_c1.spef
+check-c1-flat-timing: FLAT_BLOCK_SPEF = build/c0/mrt_subtree/pnr/8_finish.spef
+check-c1-flat-timing: $(C1)/mrt/eco/9_c1.odb build/c0/mrt_subtree/pnr/8_finish.spef
+	$(flat_timing)
+
+check-c1-scan: $(C1)/mrt/eco/9_c1.odb
+	@mkdir -p $(C1)/mrt/pnr/reports
+	cp build/c0/mrt/pnr/reports/scan_chains.rpt $(C1)/mrt/pnr/reports/scan_chains.rpt
+	$(C1_SUB_MAKE) check-scan-mrt SCAN_NETLISTS_mrt="$(C1_NETLISTS)"
+
+check-c1-reset: $(C1)/mrt/eco/9_c1.odb $(C1)/src/patched.stamp
+	$(C1_SUB_MAKE) check-reset-mrt RESET_CHECK_ARGS=+id=4D525403 RTL_FILES_mrt="$$(jq -r '.files[]' designs/mrt-c1.json | tr '\n' ' ')" \
+	  SYNTH_NETLISTS_mrt="$(C1_NETLISTS)"
+
+check-c1-slvt: $(C1)/mrt/eco/9_c1.odb
+	$(call layout_check,slvt_share.tcl,$(C1_DEF),$(C1_BLOCK_LEF))
+
+check-c1-hold: $(C1)/mrt/eco/9_c1.odb
+	$(call layout_check,hold_buffers.tcl,$(C1_DEF),$(C1_BLOCK_LEF),HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_AREA_LIMIT_PCT=10)
+
+check-c1-port-buffers: $(C1)/mrt/eco/9_c1.odb
+	cd scripts && python3 port_buffers.py --top mrt $(foreach netlist,$(C1_NETLISTS),../$(netlist))
+
+check-c1-spares: $(C1)/mrt/eco/9_c1.odb
+	timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level mrt --plan flow/spares-mrt.tcl --def $(C1_DEF) \
+	  $(foreach lef,$(SPARE_LEFS_mrt_subtree) $(C1_BLOCK_LEF),--lef $(lef)) --used $(C1)/mrt/eco/reports/c1_used.rpt

@@ -167,6 +167,12 @@ module reset_check_mrt;
 
   initial begin
     logic [31:0] value;
+    logic [31:0] id_value;
+
+    // ID of the stepping under test: +id=HEX, 0x4D525401 unless given
+    if (!$value$plusargs("id=%h", id_value)) begin
+      id_value = 32'h4D525401;
+    end
 
     // Both resets from an unknown start, with both clocks running
     repeat (RESET_CYCLES) @(negedge clk);
@@ -186,7 +192,7 @@ module reset_check_mrt;
     repeat (200) @(negedge clk);
 
     // Counts before the core reset, and a control bit moved off its reset value
-    read_expect(8'h00, 32'h4D525401);
+    read_expect(8'h00, id_value);
     foreach (COUNTERS[i]) begin
       read_expect(COUNTERS[i], COUNTS[i], 1);
     end

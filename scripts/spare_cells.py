@@ -560,7 +560,7 @@ def tie_driven(design, prefix, net):
     return ""
 
 
-def check_gates(design, plan, spares, report):
+def check_gates(design, plan, spares, used, report):
     prefix = plan_get(plan, "prefix")
     failures = []
     checked = 0
@@ -569,7 +569,7 @@ def check_gates(design, plan, spares, report):
         return instance in spares and pin in design.master(instance).inputs()
 
     for name, (site, kind) in sorted(spares.items()):
-        if kind == FLIP_FLOP_KIND:
+        if kind == FLIP_FLOP_KIND or name in used:
             continue
         macro = design.master(name)
         checked += 1
@@ -604,10 +604,10 @@ def check_gates(design, plan, spares, report):
                 failures.append(f"{name} {what} {pin} is on net {net} with {listed}")
     if not checked:
         failures.append("no spare gates found")
-    report.rule("gate rule", failures, f"{checked} spare gates and ties: inputs on spare ties, outputs open")
+    report.rule("gate rule", failures, f"{checked} unused spare gates and ties: inputs on spare ties, outputs open")
 
 
-def check_flip_flops(design, plan, sites, spares, report):
+def check_flip_flops(design, plan, sites, spares, used, report):
     prefix = plan_get(plan, "prefix")
     components = design.layout.components
     failures = []
@@ -634,11 +634,15 @@ def check_flip_flops(design, plan, sites, spares, report):
             if net is None:
                 failures.append(f"{name} {pin} is floating: on no net")
 
-        # D on a spare tie
-        if nets["D"]:
+        # D on a spare tie, or on logic where the flip-flop is used
+        if nets["D"] and name not in used:
             wrong = tie_driven(design, prefix, nets["D"])
             if wrong:
                 failures.append(f"{name} D: {wrong}")
+        elif nets["D"]:
+            drivers = design.drivers(nets["D"])
+            if len(drivers) != 1 or not tie_driven(design, prefix, nets["D"]):
+                failures.append(f"{name} is listed as used, but its D net {nets['D']} is not driven by logic")
 
         # CLK on the ungated tree of the site's clock
         if nets["CLK"]:
@@ -679,9 +683,11 @@ def check_flip_flops(design, plan, sites, spares, report):
                 failures.append(f"{name} SI traces back to {design.describe(*reached)}, "
                                 f"not to a scan flip-flop's QN or a scan input")
 
-        # QN on the next scan input or the chain's end
+        # QN on the next scan input or the chain's end; a used flip-flop's QN has its own loads beside
         if nets["QN"]:
             ends = design.loads_through_buffers(nets["QN"])
+            if name in used:
+                ends = [end for end in ends if end[0] == "PIN" or end[1] == "SI"]
             good = len(ends) == 1 and (
                 (ends[0][0] == "PIN" and SCAN_OUT_PORT.match(ends[0][1]))
                 or (ends[0][0] != "PIN" and ends[0][1] == "SI" and SCAN_FLOP.match(components[ends[0][0]].master)))
@@ -692,6 +698,64 @@ def check_flip_flops(design, plan, sites, spares, report):
         failures.append("no spare flip-flops found")
     report.rule("flip-flop rule", failures, f"{checked} spare flip-flops: D tied, CLK on the ungated tree of its "
                                             f"domain, SE from {SCAN_ENABLE_PORT}, SI and QN in a scan chain")
+
+
+def check_used(design, plan, spares, used, report):
+    """Spares that a metal-only change used: each in the plan, wired in, and counted by kind."""
+    prefix = plan_get(plan, "prefix")
+    failures = []
+    for name in sorted(used):
+        if name not in spares:
+            failures.append(f"{name} is listed as used but is no spare of the plan")
+            continue
+        site, kind = spares[name]
+        master = design.layout.components[name].master
+        if master != used[name]:
+            failures.append(f"{name} is {master}, listed as {used[name]}")
+        macro = design.master(name)
+        for pin in macro.inputs():
+            net = design.net_of(name, pin)
+            if net is None:
+                failures.append(f"{name} input {pin} is floating: on no net")
+            elif not design.drivers(net):
+                failures.append(f"{name} input {pin} is floating: net {net} has no driver")
+        if kind == FLIP_FLOP_KIND:
+            continue
+        outputs = [design.net_of(name, pin) for pin in macro.outputs()]
+        loads = [load for net in outputs if net for load in design.loads(net)]
+        if not loads:
+            failures.append(f"{name} is listed as used, but its output drives nothing")
+        if macro.inputs() and all(design.net_of(name, pin) and not tie_driven(design, prefix, design.net_of(name, pin))
+                                    for pin in macro.inputs()):
+            failures.append(f"{name} is listed as used, but every input is still on a spare tie")
+    counts = Counter(spares[name][1] for name in used if name in spares)
+    left = Counter(kind for name, (site, kind) in spares.items() if name not in used)
+    kinds = plan_get(plan, "kinds")
+    report.figure("spare_cells_used " + " ".join(f"{kind} {counts[kind]}" for kind in kinds if counts[kind])
+                  + f" total {sum(counts.values())}")
+    report.figure("spare_cells_left " + " ".join(f"{kind} {left[kind]}" for kind in kinds)
+                  + f" total {sum(left.values())}")
+    for name in sorted(used):
+        if name in spares:
+            print(f"USED {spares[name][1]} {name} {used[name]}")
+    report.rule("used", failures, f"{len(used)} spares used by the change, each wired in")
+
+
+def read_used(path):
+    """The change's list of used spares: a header, then one instance and master per line."""
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split() != ["spare", "master"]:
+        raise CheckError(f"{path} does not start with the line 'spare master'")
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if len(words) != 2:
+            raise CheckError(f"{path} line {number} is not an instance and a master: {line!r}")
+        used[words[0]] = words[1]
+    if not used:
+        raise CheckError(f"{path} lists no spare")
+    return used
 
 
 def check_rows(design, level, spares, report):
@@ -933,6 +997,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="list of the spares that a metal-only change used")
     options = parser.parse_args()
     report = Report()
 
@@ -942,6 +1007,7 @@ def main():
         macros, lef_sites = read_lefs(options.lef)
         design = Design(read_def(options.layout), macros, lef_sites)
         spares, unnamed = name_spares(design, plan, sites)
+        used = read_used(options.used) if options.used else {}
     except (CheckError, ValueError, KeyError, IndexError) as error:
         report.fail(f"spare check cannot run: {error}")
         return 1
@@ -952,11 +1018,13 @@ def main():
     closing = ""
     steps = [
         ("kinds", lambda: check_kinds(design, plan, sites, spares, unnamed, report)),
-        ("gate rule", lambda: check_gates(design, plan, spares, report)),
-        ("flip-flop rule", lambda: check_flip_flops(design, plan, sites, spares, report)),
+        ("gate rule", lambda: check_gates(design, plan, spares, used, report)),
+        ("flip-flop rule", lambda: check_flip_flops(design, plan, sites, spares, used, report)),
         ("rows", lambda: check_rows(design, options.level, spares, report)),
         ("reach", lambda: check_reach(design, plan, options.level, spares, report)),
     ]
+    if options.used:
+        steps.append(("used", lambda: check_used(design, plan, spares, used, report)))
     for name, step in steps:
         try:
             closing = step() or closing
