@@ -111,3 +111,43 @@ $(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/9_trial.odb flow/merge_gds.py $(PNR_BLOCK_G
 
 .PHONY: trial
 trial: $(TRIAL_DIR)/final.gds
+
+# Stepping C1 on the routed C0 top (after the C1 block of the Makefile): the netlist change and its
+# global route, then the detailed route, both with C0's settings and the C0 partition's views
+C1_C0 := build/c0
+C1_LAYOUT := $(C1)/mrt/eco
+C1_BLOCK_VIEWS := $(C1_C0)/mrt_subtree/pnr/mrt_subtree.lef $(C1_C0)/mrt_subtree/pnr/mrt_subtree_SS.lib \
+	$(C1_C0)/mrt_subtree/pnr/mrt_subtree_TT.lib $(C1_C0)/mrt_subtree/pnr/mrt_subtree_FF.lib
+
+# Stage of the C1 change: $(call c1_run,LOG,STAGE)
+define c1_run
+	@mkdir -p $(C1_LAYOUT)/logs
+	@echo "c1 mrt $(1)"
+	@cd $(C1_LAYOUT) && /usr/bin/env LEVEL=mrt GRADE=c0 C1_STAGE=$(2) RESULTS=$(abspath $(C1_LAYOUT)) FLOW_DIR=$(abspath flow) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) START_DB=$(abspath $(C1_C0)/mrt/pnr/8_finish.odb) \
+	  SDC=$(abspath constraints/mrt.c0.func.sdc) BLOCK_LEFS="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree.lef)" \
+	  BLOCK_LIBS_SS="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree_SS.lib)" \
+	  BLOCK_LIBS_TT="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree_TT.lib)" \
+	  BLOCK_LIBS_FF="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree_FF.lib)" \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" $(ROUTER) -exit $(abspath eco/c1.tcl) > logs/$(1).log 2>&1 \
+	  || { tail -n 30 logs/$(1).log; exit 1; }
+	@grep -E '^(FIGURE|c1:)' $(C1_LAYOUT)/logs/$(1).log; tail -n 1 $(C1_LAYOUT)/logs/$(1).log
+endef
+
+$(C1_LAYOUT)/9_c1_edit.odb: $(C1_C0)/mrt/pnr/8_finish.odb eco/c1.tcl eco/common.tcl constraints/mrt.c0.func.sdc \
+	  constraints/mrt.c0.common.sdc $(C1_BLOCK_VIEWS)
+	$(call c1_run,9_c1_edit,edit)
+
+$(C1_LAYOUT)/9_c1.odb: $(C1_LAYOUT)/9_c1_edit.odb
+	$(call c1_run,9_c1,route)
+
+$(C1)/mrt/final.gds: $(C1_LAYOUT)/9_c1.odb flow/merge_gds.py $(C1_C0)/mrt_subtree/final.gds
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(C1_LAYOUT)/9_c1.def -rd out_gds=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(C1_C0)/mrt_subtree/final.gds)" \
+	  -rd block_lef_files="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree.lef)" > $(C1_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(C1_LAYOUT)/logs/gds.log; exit 1; }
+
+.PHONY: c1-edit c1-route c1-gds
+c1-edit: $(C1_LAYOUT)/9_c1_edit.odb
+c1-route: $(C1_LAYOUT)/9_c1.odb
+c1-gds: $(C1)/mrt/final.gds

@@ -56,3 +56,15 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,mrt_subtree mrt,$(eval $(call handoff_level,$(revision),$(level)))))
 
 HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/mrt_subtree/done $(HANDOFF_DIR)/$(revision)/mrt/done)
+
+# Stepping C1: the top alone, over the C0 partition's views and with C0's constraints
+HANDOFF_DB_C1_mrt := $(C1)/mrt/eco/9_c1.odb
+HANDOFF_GDS_C1_mrt := $(C1)/mrt/final.gds
+HANDOFF_SDC_C1 := .c0
+HANDOFF_BLOCK_C1 := build/c0/mrt_subtree/pnr
+ifeq ($(GRADE),)
+$(eval $(call handoff_level,C1,mrt))
+endif
+
+.PHONY: handoff-c1
+handoff-c1: $(HANDOFF_DIR)/C1/mrt/done

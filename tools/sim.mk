@@ -19,9 +19,10 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $(SIM_CELL_DIR) $@
 
-# Run a bench from a file list and a top, and pass only on its PASS line: $(call sim_run,FOLDER,TOP,PASS WORD)
+# Run a bench from a file list and a top, and pass only on its PASS line:
+# $(call sim_run,FOLDER,TOP,PASS WORD[,PLUSARGS])
 define sim_run
-	cd $1 && timeout $(SIM_TIMEOUT) $(SIM) sim -f files.f --top $2 -nospecify > sim.log 2>&1; \
+	cd $1 && timeout $(SIM_TIMEOUT) $(SIM) sim -f files.f --top $2 -nospecify $4 > sim.log 2>&1; \
 	  status=$$?; grep -E '^(scan|reset): |^FIGURE|ERROR' sim.log | head -n 60; \
 	  if [ $$status -eq 124 ]; then echo "$1: time-out after $(SIM_TIMEOUT) s"; exit 1; fi; \
 	  [ $$status -eq 0 ] && grep -qx '$3' sim.log || { echo "$1: FAIL (exit $$status)"; tail -n 5 sim.log; exit 1; }
@@ -42,9 +43,9 @@ check-scan-mrt_subtree check-scan-mrt: check-scan-%: $(CELL_MODELS)
 check-reset-mrt_subtree check-reset-mrt: check-reset-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset_$*_rtl $(CHECKS)/reset_$*_synth
 	realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) $(RTL_FILES_$*) scripts/reset_check_$*.sv > $(CHECKS)/reset_$*_rtl/files.f
-	$(call sim_run,$(CHECKS)/reset_$*_rtl,reset_check_$*,RESET PASS)
+	$(call sim_run,$(CHECKS)/reset_$*_rtl,reset_check_$*,RESET PASS,$(RESET_CHECK_ARGS))
 	realpath $(CELL_MODELS) $(QUEUE_RAM_MODEL) $(SYNTH_NETLISTS_$*) scripts/reset_check_$*.sv > $(CHECKS)/reset_$*_synth/files.f
-	$(call sim_run,$(CHECKS)/reset_$*_synth,reset_check_$*,RESET PASS)
+	$(call sim_run,$(CHECKS)/reset_$*_synth,reset_check_$*,RESET PASS,$(RESET_CHECK_ARGS))
 
 # Run the testbench from a file list and plusargs, keeping its exit status beside the log:
 # $(call sim_bench,FOLDER,TOP,PLUSARGS)
