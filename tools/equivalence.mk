@@ -44,11 +44,58 @@ eq-mrt: EQ_NETLIST ?= $(BUILD)/mrt/synth/synth.v
 eq-mrt: $(BUILD)/mrt/synth/synth.v
 	$(call equivalence,mrt)
 
-# Stepping C1 against its patched RTL, with the patched RTL's synthesis stages as hints: the change's
-# netlist before routing, then the routed one
-.PHONY: eq-c1-edit eq-c1
-eq-c1-edit: $(C1)/mrt/eco/9_c1_edit.odb $(C1)/src/patched.stamp
-	$(MAKE) GRADE= BUILD=$(C1) synth_design_mrt=designs/mrt-c1.json EQ_DIR=$(C1)/eq/edit eq-mrt EQ_NETLIST=$(C1)/mrt/eco/9_c1_edit.v
+# Stepping C1 against its patched RTL in two jobs (tools/c1_equivalence.py): the patched RTL against
+# the bridge netlist, with the patched RTL's synthesis stages as hints and its register map pointing the
+# flag and write data bit 1 at their spare flip-flops, then the bridge against C1's netlist.
+# $(call c1_equivalence,NETLIST,FOLDER)
+C1_EQ_MAPS := u_regs.empty_bitmap_flag=spare_registers_ff0 u_csr_port.access_data[1]=spare_register_port_ff0
 
-eq-c1: $(C1)/mrt/eco/9_c1.odb $(C1)/src/patched.stamp
-	$(MAKE) GRADE= BUILD=$(C1) synth_design_mrt=designs/mrt-c1.json EQ_DIR=$(C1)/eq/route eq-mrt EQ_NETLIST=$(C1)/mrt/eco/9_c1.v
+define c1_equivalence
+	rm -rf $2
+	mkdir -p $2/rtl/in $2/bridge/in
+	gatesyn ref --top mrt $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) --blackbox mrt_subtree \
+		--remove-port scan_out --findings $2/rtl/in/ref.findings -o $2/rtl/in/ref.v \
+		$(filter-out models/%,$(shell jq -r '.files[]' designs/mrt-c1.json)) > $2/rtl/ref.log 2>&1 \
+		|| (cat $2/rtl/ref.log; exit 1)
+	python3 tools/remove_ports.py $1 $2/bridge/in/net.v mrt scan_out
+	python3 tools/c1_equivalence.py --netlist $2/bridge/in/net.v --bridge $2/rtl/in/net.v \
+		--stages $(C1)/mrt/synth/stages --hints $2/rtl/in/stages --held spare_register_port_ff0 \
+		--held-data c1_write_data_1_port --gated-like 'u_csr_port.access_data[0]$$_DFF_P_' \
+		$(foreach pair,$(C1_EQ_MAPS),--map '$(pair)')
+	cp $2/rtl/in/net.v $2/bridge/in/ref.v
+	cp $2/rtl/in/ref.v.boxes $2/bridge/in/ref.v.boxes
+	for job in rtl bridge; do \
+	  sed -e "s|@TOP@|mrt|" -e "s|@LIBERTY@|$(call eq_list,$(SYNTH_LIBERTY))|" -e "s|@CLOCKS@|$(call eq_list,$(eq_clocks_mrt))|" \
+	    -e "s|@CONTROL_RULE@|$(call eq_control_rule,mrt)|" \
+	    -e "s|@GOLDEN_X@|$(call eq_golden_x,$2/rtl/in/ref.findings)|" tools/eqcheck.yaml > $2/$$job/job.yaml; \
+	done
+	sed -i '/^hints:/d' $2/bridge/job.yaml
+	status=0; for job in rtl bridge; do \
+	  (cd $$(realpath $2/$$job) && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=1; \
+	  echo "$$job: $$(grep -E 'Verdict' $2/$$job/eqcheck.out || tail -n 5 $2/$$job/eqcheck.out)"; \
+	done; exit $$status
+endef
+
+.PHONY: eq-c1-edit eq-c1
+eq-c1-edit: $(C1)/mrt/eco/9_c1_edit.odb $(C1)/mrt/synth/synth.v
+	$(call c1_equivalence,$(C1)/mrt/eco/9_c1_edit.v,$(C1)/eq/edit)
+
+eq-c1: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
+	$(call c1_equivalence,$(C1)/mrt/eco/9_c1.v,$(C1)/eq/route)
+
+# The proof on a copy of C1's netlist whose read term skips the read clear: the first job must fail
+.PHONY: check-c1-eq-case
+check-c1-eq-case: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
+	@mkdir -p $(C1)/eq
+	python3 tests/cases/c1_read_clear_fault.py $(C1)/mrt/eco/9_c1.v $(C1)/eq/read_clear_fault.v
+	@if $(MAKE) --no-print-directory eq-c1-case > $(C1)/eq/read_clear_fault.log 2>&1; then \
+	  echo "FAIL the read term without the read clear is proved equal"; exit 1; \
+	elif grep -q "^rtl: .*Verdict: NOT-EQUIVALENT" $(C1)/eq/read_clear_fault.log; then \
+	  echo "PASS the read term without the read clear fails: $$(grep -m 1 '^rtl: ' $(C1)/eq/read_clear_fault.log | cut -c 1-160)"; \
+	else \
+	  echo "FAIL the read clear fault does not fail as a difference"; grep -E '^(rtl|bridge): ' $(C1)/eq/read_clear_fault.log; exit 1; \
+	fi
+
+.PHONY: eq-c1-case
+eq-c1-case:
+	$(call c1_equivalence,$(C1)/eq/read_clear_fault.v,$(C1)/eq/case)
