@@ -240,7 +240,7 @@ if {$stage eq "edit"} {
 
   # Write data bit 1, held from each accepted access on the register clock: the recirculating
   # flip-flop stands for the RTL's gated one
-  gate register_port bufs0 {A write_data_1} write_data_1_port
+  gate register_port buf0 {A write_data_1} write_data_1_port
   gate register_port inv1 {A accept} accept_n
   gate register_port inv0 {A data_1_held_n} data_1_held
   gate register_port ao220 {A1 accept A2 write_data_1_port B1 accept_n B2 data_1_held} data_1_next
@@ -258,7 +258,7 @@ if {$stage eq "edit"} {
   gate register_core oa210 {A1 address_7_3_low B address_2_0_low} id_error_page
   gate register_port tiehi0 {} one
   gate register_port xor20 {A address_1_n B one} address_1_near
-  gate register_port buf0 {A address_1_near} address_1
+  gate register_port bufs0 {A address_1_near} address_1
 
   # Access performed this cycle: synchronized request, no acknowledge yet, core out of reset
   gate register_core inv1 {A request_sync_n} request_sync
