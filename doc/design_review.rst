@@ -8,7 +8,8 @@ the plan, rows 17 to 21 from the review of the changed top floorplan, in which e
 egress port gets a buffer in a column along the die edge, and rows 22 to 27 from the
 review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
 band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250,
-and rows 30 to 36 from the review of stepping C0 and its spare cells.
+rows 30 to 36 from the review of stepping C0 and its spare cells, and rows 37 to 39 from the
+review of stepping C1, the first functional change made in metal on C0.
 Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -347,3 +348,40 @@ Bench runs are named by their plusargs (``test=NAME``).
        wires and the clock nets' wires with C0, and flat hold at FF is timed again.
      - The trial metal-only change with that table, its ECO check (which fails on its cases
        with a moved strap, a moved clock wire and a moved cell) and flat timing.
+   * - 37
+     - After a read of ERROR with EMPTY_BITMAP set, rst_n alone is asserted. The read data
+       register loads zero in every core-reset cycle with no request pending, and its input
+       already carries that clear. A netlist that ORs (ERROR select and flag) into that
+       input loads bit 1 as 1 at the first reset edge where the patched RTL loads 0. No port
+       shows it, so every bench run passes, and the equivalence proof fails after the layout.
+       An ID bit ORed there after a read of ID does the same.
+     - serious
+     - Every new read term is gated with the inverse of the read clear, rebuilt from the
+       core reset and synchronized request registers, before it joins bit 1's input. The
+       proof runs on the change's netlist before routing.
+     - The equivalence proof of C1 against the patched RTL before and after routing, C1's
+       sign-off equivalence, and the proof's fault case, a copy of C1's netlist whose read
+       term skips the read clear, which the proof finds different.
+   * - 38
+     - A revision code that sets bit 0 or any bit other than 1 needs an ID address decode of
+       its own, which synthesis merged into the read multiplexer, its own clear gating and a
+       second read data input broken.
+     - minor
+     - The revision code is 0x03 on C1 (ID 0x4D525403). Bit 1 shares the flag's decode,
+       since ID and ERROR differ only in address bit 1: the term is the low page with
+       address bit 0 low, and address bit 1 low or the flag set.
+     - The patched bench's reads of ID on the patched RTL and on the C1 netlist, and the
+       equivalence proof.
+   * - 39
+     - A write of one to ERROR bit 1 needs write data bit 1 held in the register domain, but
+       A0's synthesis removed that register of the register port, since no bit 1 was
+       written. The write-one clear cannot be built from core-side spares alone.
+     - serious
+     - The register port site's spare flip-flop, on the ungated register clock, holds the
+       bit behind a recirculating AO22 multiplexer whose select is the register port clock
+       gate's enable. It is qualified like the other held access data, and listed so in
+       the crossing table. The proof runs through a bridge netlist in which that flip-flop
+       is clocked as the RTL's register.
+     - Bench ``test=empty_bitmap`` clears by a write of one and keeps the flag on a write of
+       zero, on the patched RTL and the C1 netlist; sign-off's crossing check; the
+       equivalence proof with the RTL's write data bit 1 mapped to that spare flip-flop.

@@ -883,3 +883,105 @@ A later metal-only change
     (``eco_limits.py --mode metal``) also compares the supply wires and the clock nets'
     wires with C0, and flat hold at FF is timed again. The trial change (runs/c0_trial.rst)
     is such a change.
+
+Stepping C1
+~~~~~~~~~~~
+
+C1 is the first functional change made in metal on C0. A cell dropped at the ingress for want of
+a credit sets ERROR.INGRESS_OVERRUN, but a cell dropped for an empty bitmap only counts in
+CELLS_DROPPED, so a read of ERROR does not show every lost cell. C1 adds ERROR bit 1,
+EMPTY_BITMAP, and makes the low byte of ID the stepping's revision code, 0x03 on C1, so that
+software can tell whether the flag exists. Bit 1 is chosen because ID (0x00) and ERROR (0x02)
+differ only in address bit 1, so both new read terms share one decode: the low page with address
+bit 0 low, and address bit 1 low or the flag set. The partition is C0's, unchanged.
+
+From RTL patch to netlist change
+    The change is written first as a patch to the register file and the package
+    (``eco/c1_rtl.patch``), which make applies to a copy of the frozen RTL in
+    ``build/c1/src``. It adds one register, ``u_regs.empty_bitmap_flag``, whose next state is
+    ``dropped_event | (flag & !(error_clear & access_data[1]))`` under the core's synchronous
+    reset, a term in bit 1 of the read multiplexer, and the revision code. In gates that is
+    four pieces: the flag with its next state, the ERROR write strobe with bit 1 of the write
+    data, the read-back gated by the read clear, and write data bit 1 itself. The last one is
+    not in the plan's first count. A0's synthesis removed the register port's bits 1 to 15 of
+    the held write data, since A0 reads none of them, so the write of one needs a flip-flop in
+    the register clock domain as well as the flag's.
+
+Existing nets, found by query
+    ``eco/c1.tcl`` finds each register by its RTL name (the flip-flop whose instance name is
+    the register's followed by ``$_``) and takes its QN net, which carries the complement:
+    the address bits 7 to 0 and the write flag of the register port, the second stage of the
+    request synchronizer, the acknowledge, the core reset and the registered drop event. The
+    accept of the register port is the enable pin of its clock gate
+    (``u_csr_port.u_access_gate.u_icg``), which the RTL drives with accept and nothing else.
+    Write data bit 1 is the port net of csr_wdata[1], and the read data register's input is
+    the D net of ``u_csr_core.read_data[1]``. No net inside merged logic is used, so the
+    access strobe, the low-page decode, the ERROR select and the inverse of the read clear are
+    built again from spares.
+
+.. list-table:: Netlist change by piece
+   :header-rows: 1
+
+   * - Piece
+     - Logic
+     - Spares (site, kind)
+   * - Write data bit 1, register clock
+     - flip-flop loads ``accept ? csr_wdata[1] : held``; QN through an inverter for the held
+       value; a BUFx2 as the port's buffer
+     - register port: flip-flop, AO22, two inverters, weak buffer
+   * - Low page, address bit 0 low
+     - AND of the complements of address bits 7 to 2 and 0
+     - register port: AND2, AO21, OA21; register core: AND2, AO21, OA21
+   * - Address bit 1
+     - XOR with a tie high as the inverter, then the strong buffer to the core side
+     - register port: tie high, XOR, strong buffer
+   * - Access strobe
+     - synchronized request, not acknowledged, core out of reset
+     - register core: inverter, AO22; ingress: AND2; core reset: strong buffer
+   * - ERROR write of one to bit 1
+     - low page, address bit 1, write flag and held bit 1, access
+     - register port: NOR2; ingress: AO21, OA21, AO22, weak buffer
+   * - Flag
+     - ``!reset & (dropped | (flag & !clear))``, as OR2, NAND2 and AND2 on the complements
+     - registers: flip-flop, OR2, NAND2, AND2, weak buffer to the read side
+   * - Read-back of bit 1
+     - ``page & (address bit 1 low | flag) & !read_clear`` ORed into the read data
+       register's input
+     - ingress queue: NAND2, OR2, AND2, AO21; register core: OR2
+
+Thirty-three spares are used, all from the five logic clusters at the register port
+(y = 370 um), register core, ingress and ingress queue (about y = 335 um), registers
+(y = 293 um) and core reset (y = 272 um). Inputs that a step does not name stay on the
+cluster's tie. The flag's flip-flop has no reset pin, so its next state ANDs in the core
+reset's complement. The read clear is ``reset & !request_sync``, and its inverse
+``!reset | request_sync`` is built from the same two registers (review row 37). Both used
+flip-flops keep their clock on the ungated tree of their domain (reg_clk and clk) and their
+place in their scan chains; their QN nets gain the new loads beside the next scan input.
+
+Routes and slew
+    Long nets get a buffer at their driver's end. The flag's QN runs 49 um to the read-back
+    behind the registers site's BUFx2, the core reset's complement 71 um behind the core
+    reset site's BUFx12f, and address bit 1 39 um behind the register port's BUFx12f. The
+    ERROR strobe runs 48 um from the ingress site to the flag behind a BUFx2. The first
+    netlist change (M1 in runs/c1_layouts.rst) left the flag's QN at 173 ps and the core
+    reset's complement at 121 ps at global route, and these buffers were added for them.
+    On layout M4 the changed nets hold 575 um of wire, and the worst slew on them is 86.7 ps,
+    at the csr_wdata[1] port buffer.
+
+New paths
+    The flag's next state has 34.9 ps of hold at FF and 494 ps of setup at SS, the read-back
+    into bit 1 has 39.9 ps of hold and 120.7 ps of setup (the read multiplexer's own path
+    through the new OR), and the held write data bit has 16.6 ps of hold at FF on the
+    register clock. The design's worst figures are C0's: 96.8 ps of setup at SS and 2.9 ps
+    of hold at FF (layout M4). Paths from the register port's held bits into the core are
+    crossings, qualified by the synchronized request as the other held bits are.
+
+Proof
+    The equivalence tool proves gated registers only against gated registers, where C1 holds
+    write data bit 1 behind a multiplexer on the ungated clock. The proof therefore goes in two
+    steps: the patched RTL against a bridge netlist, which is C1's netlist with that
+    flip-flop clocked as the RTL's register and loading the write data directly, with the
+    flag and write data bit 1 mapped to the spare flip-flops that hold them; then the bridge
+    against C1's netlist. Both run on the change's netlist before routing and on the routed
+    one (``make c1``). A copy of C1's netlist whose read term skips the read clear fails the
+    first step.
