@@ -44,6 +44,8 @@ step c0-spares make GRADE=c0 check-spares-mrt_subtree check-spare-cases-mrt_subt
     LAYOUT_DEF_mrt_subtree=build/c0/mrt_subtree/pnr/4_place.def
 step c0-early-mrt_subtree signoff run signoff/mrt_subtree-c0.toml --early build/c0/mrt_subtree/pnr/4_place.def \
     --out build/ci/early-mrt_subtree-c0
+step c1-patches make c1-sources
+step c1-bench signoff run signoff/mrt-c1.toml --only lock,design,bench --out build/ci/signoff-mrt-c1
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
