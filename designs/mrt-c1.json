@@ -64,7 +64,9 @@
       "+test=registers +seed=7",
       "+test=short_reset +seed=8",
       "+test=multicast +seed=9",
-      "+test=short_reset +seed=10"
+      "+test=short_reset +seed=10",
+      "+test=empty_bitmap +seed=11",
+      "+test=empty_bitmap_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
