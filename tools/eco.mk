@@ -141,7 +141,7 @@ $(C1_LAYOUT)/9_c1_edit.odb: $(C1_C0)/mrt/pnr/8_finish.odb eco/c1.tcl eco/common.
 $(C1_LAYOUT)/9_c1.odb: $(C1_LAYOUT)/9_c1_edit.odb
 	$(call c1_run,9_c1,route)
 
-$(C1)/mrt/final.gds: $(C1_LAYOUT)/9_c1.odb flow/merge_gds.py $(C1_C0)/mrt_subtree/final.gds
+$(C1)/mrt/c1.gds: $(C1_LAYOUT)/9_c1.odb flow/merge_gds.py $(C1_C0)/mrt_subtree/final.gds
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd in_def=$(C1_LAYOUT)/9_c1.def -rd out_gds=$@ \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd block_gds_files="$(abspath $(C1_C0)/mrt_subtree/final.gds)" \
 	  -rd block_lef_files="$(abspath $(C1_C0)/mrt_subtree/pnr/mrt_subtree.lef)" > $(C1_LAYOUT)/logs/gds.log 2>&1 \
@@ -150,4 +150,4 @@ $(C1)/mrt/final.gds: $(C1_LAYOUT)/9_c1.odb flow/merge_gds.py $(C1_C0)/mrt_subtre
 .PHONY: c1-edit c1-route c1-gds
 c1-edit: $(C1_LAYOUT)/9_c1_edit.odb
 c1-route: $(C1_LAYOUT)/9_c1.odb
-c1-gds: $(C1)/mrt/final.gds
+c1-gds: $(C1)/mrt/c1.gds

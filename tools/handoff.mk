@@ -59,7 +59,7 @@ HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revi
 
 # Stepping C1: the top alone, over the C0 partition's views and with C0's constraints
 HANDOFF_DB_C1_mrt := $(C1)/mrt/eco/9_c1.odb
-HANDOFF_GDS_C1_mrt := $(C1)/mrt/final.gds
+HANDOFF_GDS_C1_mrt := $(C1)/mrt/c1.gds
 HANDOFF_SDC_C1 := .c0
 HANDOFF_BLOCK_C1 := build/c0/mrt_subtree/pnr
 ifeq ($(GRADE),)
