@@ -188,7 +188,7 @@ build/c0/%:
 endif
 
 .PHONY: c1 signoff-c1
-c1: $(C1)/mrt/final.gds $(C1)/mrt/synth/synth.v eq-c1-edit eq-c1 check-c1-eq-case
+c1: $(C1)/mrt/c1.gds $(C1)/mrt/synth/synth.v eq-c1-edit eq-c1 check-c1-eq-case
 
 # Sign-off of stepping C1 from a clean checkout: the released A0 layouts and C0's, whose frozen tables
 # and ECO checks C1 compares with, then C1 itself, the partition's C0 record run that C1's levels

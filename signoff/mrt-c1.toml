@@ -17,7 +17,7 @@ sdc = ["constraints/mrt.c0.shift.sdc"]
 [files]
 synth = "build/c1/mrt/synth/synth.v"
 def = "build/c1/mrt/eco/9_c1.def"
-gds = "build/c1/mrt/final.gds"
+gds = "build/c1/mrt/c1.gds"
 
 # A metal-only change keeps C0's base layers, its ports, pins and outline, its clock tree and the
 # power-only layers
