@@ -47,7 +47,7 @@ eq-mrt: $(BUILD)/mrt/synth/synth.v
 # Stepping C1 against its patched RTL in two jobs (tools/c1_equivalence.py): the patched RTL against
 # the bridge netlist, with the patched RTL's synthesis stages as hints and its register map pointing the
 # flag and write data bit 1 at their spare flip-flops, then the bridge against C1's netlist.
-# $(call c1_equivalence,NETLIST,FOLDER)
+# $(call c1_equivalence,NETLIST,FOLDER[,keep]): with keep, the status is written to FOLDER/status
 C1_EQ_MAPS := u_regs.empty_bitmap_flag=spare_registers_ff0 u_csr_port.access_data[1]=spare_register_port_ff0
 
 define c1_equivalence
@@ -73,7 +73,7 @@ define c1_equivalence
 	status=0; for job in rtl bridge; do \
 	  (cd $$(realpath $2/$$job) && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=1; \
 	  echo "$$job: $$(grep -E 'Verdict' $2/$$job/eqcheck.out || tail -n 5 $2/$$job/eqcheck.out)"; \
-	done; exit $$status
+	done; $(if $3,echo $$status > $2/status,exit $$status)
 endef
 
 .PHONY: eq-c1-edit eq-c1
@@ -88,14 +88,11 @@ eq-c1: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
 check-c1-eq-case: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
 	@mkdir -p $(C1)/eq
 	python3 tests/cases/c1_read_clear_fault.py $(C1)/mrt/eco/9_c1.v $(C1)/eq/read_clear_fault.v
-	@if $(MAKE) --no-print-directory eq-c1-case > $(C1)/eq/read_clear_fault.log 2>&1; then \
+	$(call c1_equivalence,$(C1)/eq/read_clear_fault.v,$(C1)/eq/case,keep)
+	@if grep -qx 0 $(C1)/eq/case/status; then \
 	  echo "FAIL the read term without the read clear is proved equal"; exit 1; \
-	elif grep -q "^rtl: .*Verdict: NOT-EQUIVALENT" $(C1)/eq/read_clear_fault.log; then \
-	  echo "PASS the read term without the read clear fails: $$(grep -m 1 '^rtl: ' $(C1)/eq/read_clear_fault.log | cut -c 1-160)"; \
+	elif grep -q "Verdict: NOT-EQUIVALENT" $(C1)/eq/case/rtl/eqcheck.out; then \
+	  echo "PASS the read term without the read clear fails: $$(grep -m 1 -o 'Verdict: .*' $(C1)/eq/case/rtl/eqcheck.out | cut -c 1-80)"; \
 	else \
-	  echo "FAIL the read clear fault does not fail as a difference"; grep -E '^(rtl|bridge): ' $(C1)/eq/read_clear_fault.log; exit 1; \
+	  echo "FAIL the read clear fault does not fail as a difference"; exit 1; \
 	fi
-
-.PHONY: eq-c1-case
-eq-c1-case:
-	$(call c1_equivalence,$(C1)/eq/read_clear_fault.v,$(C1)/eq/case)
