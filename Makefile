@@ -174,6 +174,8 @@ $(C1)/src/patched.stamp: $(C1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	$(foreach patch,$(C1_PATCHES),patch -d $(C1)/src -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
 	touch $@
 
+$(C1)/src/rtl/%.sv $(C1)/src/tb/%.sv: $(C1)/src/patched.stamp ;
+
 # Synthesis of the patched RTL: the netlist that sign-off's equivalence compares C1's with
 ifneq ($(BUILD),$(C1))
 $(C1)/mrt/synth/synth.v: $(C1)/src/patched.stamp designs/mrt-c1.json tools/synth.tcl tools/synth.mk \
