@@ -115,6 +115,17 @@ spare flip-flop is on its domain's clock tree and in a scan chain. A metal-only 
 is judged with the frozen table of signoff/mrt-c0-trial.toml and ``make GRADE=c0
 check-trial``, as the trial change in runs/c0_trial.rst was.
 
+Stepping C1 drops in for C0 and for A0. It is C0's top with 33 spares wired in metal and
+C0's partition unchanged, so its ports, pins, outline, cells, fill and clock tree are C0's.
+Software sees one difference in the registers: ID reads 0x4D525403 (revision code 0x03,
+against 0x01 on A0, B0 and C0), and ERROR bit 1 is EMPTY_BITMAP, a sticky flag set by each
+cell dropped for an empty bitmap and cleared by a write of one (doc/interface.rst). Software
+should read ID before it relies on the flag. ``make handoff-c1`` writes the top's views
+from C1's routed database under build/handoff/C1/mrt, with C0's constraints and the C0
+partition's timing models, which C1 uses as they are. ``make signoff-c1`` builds them too;
+release 2.2's were built by that call on a clean checkout of commit 6368c1a, the call of
+sign-off runs R42 to R44 (runs/release_2_2.rst).
+
 The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
 Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
 sign-off give such paths 10% of derate in place of 5%. The leaf also relies on the SRAM

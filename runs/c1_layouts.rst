@@ -34,7 +34,7 @@ Layouts
      - 54
      - 90.2 ps (global route), 88.5 ps routed
      - routed with 0 DRC and 0 antenna faults; no cell moved. The project's port buffer
-       check and sign-off's electrical check (run S-C1a) failed: csr_wdata[1] met the
+       check and sign-off's electrical check (run R40) failed: csr_wdata[1] met the
        multiplexer's AO22 with no buffer
    * - M3
      - BUFx12f as csr_wdata[1]'s port buffer
