@@ -212,3 +212,11 @@ signoff-record-mrt-c1: signoff-record-mrt_subtree-c0
 signoff-release-mrt-c1: signoff-record-mrt-c1
 	$(call signoff_run,mrt-c1,--release,$(SIGNOFF_OUT)/release/mrt-c1)
 endif
+
+# Placement picture of C1, with the spares that the change used drawn apart
+.PHONY: c1-picture
+c1-picture: $(C1)/mrt/eco/9_c1.odb flow/placement_map.py
+	$(KLAYOUT) -zz -r flow/placement_map.py -rd in_def=$(C1)/mrt/eco/9_c1.def \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef build/c0/mrt_subtree/pnr/mrt_subtree.lef" \
+	  -rd used_spares=$(C1)/mrt/eco/reports/c1_used.rpt -rd out_png=runs/mrt-c1_placement.png
+	convert runs/mrt-c1_placement.png -colors 16 runs/mrt-c1_placement.png

@@ -1,5 +1,6 @@
 # Placement picture of a placed level: macros, cell density, the port buffer columns and spare cells
 # klayout -zz -r flow/placement_map.py -rd in_def=DEF -rd lef_files="A.lef B.lef .." -rd out_png=PNG
+#   [-rd used_spares=LIST]   spares that a metal-only change used, drawn apart
 import re
 from collections import defaultdict
 
@@ -23,12 +24,19 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 corners = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
 die = pya.DBox(*corners)
 
+# Spares used by a metal-only change, from its list (a header line, then instance and master)
+used_names = set()
+if globals().get("used_spares"):
+    with open(used_spares) as listing:
+        used_names = {line.split()[0] for line in listing.read().splitlines()[1:] if line.strip()}
+
 # Cells by kind; a tile's colour is its share of cell area
 tile = 2.0
 density = defaultdict(float)
 macros = []
 column_cells = []
 spares = []
+used = []
 pattern = r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM|LOCKED) \( (\S+) (\S+) \) (\S+)"
 for name, master, x, y, orient in re.findall(pattern, definition, re.M):
     if master not in size:
@@ -40,6 +48,8 @@ for name, master, x, y, orient in re.findall(pattern, definition, re.M):
     box = pya.DBox(left, bottom, left + width, bottom + height)
     if width > 10 or height > 10:
         macros.append(box)
+    elif name in used_names:
+        used.append(box)
     elif name.startswith("spare_"):
         spares.append(box)
     elif name.startswith("port_buffer_") or name.startswith("column_tap_"):
@@ -64,6 +74,9 @@ for box in column_cells:
 spare_layer = canvas.layer(5000, 0)
 for box in spares:
     picture.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
+used_layer = canvas.layer(6000, 0)
+for box in used:
+    picture.shapes(used_layer).insert(box.enlarged(1.0, 1.0))
 die_layer = canvas.layer(4000, 0)
 picture.shapes(die_layer).insert(die)
 
@@ -90,9 +103,11 @@ for level in range(6):
     show(f"{1000 + level}/0@1", (40 + 40 * level) << 16 | (40 + 40 * level) << 8 | 60)
 show("3000/0@1", 0xFFB000, width=2)
 show("5000/0@1", 0x00E060, width=2)
+show("6000/0@1", 0xFF3030, width=2)
 show("4000/0@1", 0xFFFFFF, fill=False, width=2)
 view.zoom_fit()
 height = 800
 width = int(height * die.width() / die.height())
 view.save_image(out_png, width, height)
-print(f"placement_map: {len(macros)} macros, {len(column_cells)} column cells, {len(spares)} spares, wrote {out_png}")
+print(f"placement_map: {len(macros)} macros, {len(column_cells)} column cells, {len(spares)} spares, "
+      f"{len(used)} of them used, wrote {out_png}")

@@ -771,6 +771,50 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 18,446, none added
      -
+   * - M1, C1's first netlist change on C9 (runs/c1_layouts.rst)
+     - before 8b5a759
+     - mrt-c1
+     - global route; stopped on slew
+     - +89.8 (flow)
+     - 0
+     - +2.5 (10 ps, flow)
+     - 0
+     -
+     - 18,446, none added
+     -
+   * - M2 to M4, C1 with buffered long nets and a port buffer
+     - 8b5a759 to f902a09
+     - mrt-c1
+     - routed, no cell moved
+     - +96.8 (flow); flat +95.7
+     - 0
+     - +2.9 (10 ps, flow), flat +2.9
+     - 0
+     - 0
+     - 18,446, none added
+     -
+   * - R40, first sign-off of M2 (working build)
+     - 63294e0
+     - mrt-c1
+     - FAIL electrical: csr_wdata[1] met the AO22 with no port buffer; stopped
+     -
+     - 0
+     -
+     -
+     - 0
+     - 18,446
+     -
+   * - R41, sign-off of M4 (working build, patched bench)
+     - c03571a
+     - mrt-c1
+     - every group passed up to record and goals
+     -
+     - 0
+     -
+     -
+     - 0
+     - 18,446
+     -
 
 Records
 -------
@@ -794,3 +838,4 @@ Records
 * ``c0_layouts.rst``: stepping C0's layouts with spares (C1 to C9), their global-route overflow and the test_mode net.
 * ``c0_trial.rst``: the trial metal-only change on the C0 top, its route, slew and slack per leg.
 * ``release_2_1.rst``: the closing runs of release 2.1, stepping C0, and the released DEFs rebuilt beside it.
+* ``c1_layouts.rst``: stepping C1's metal-only change (M1 to M4), its slew fixes and the equivalence runs E1 to E6.
