@@ -1,3 +1,52 @@
+Release 2.2
+===========
+
+Release 2.2 of Pupuke-MRT is the code of commit 6368c1a. It adds stepping C1, the first
+functional change made in metal on C0: ERROR bit 1 (EMPTY_BITMAP), a sticky flag set by every
+cell dropped for an empty bitmap, and the revision code 0x03 in ID (0x4D525403). The change is
+an RTL patch to the register file and package (``eco/c1_rtl.patch``), with the testbench and
+reference model changed by ``eco/c1_bench.patch``, and a script on C0's routed top
+(``eco/c1.tcl``) that wires 33 spare cells to existing nets. Only wires and vias change. The
+figures come from one ``make signoff-c1`` on a clean checkout of commit 6368c1a: runs R42 to
+R44 (runs/release_2_2.rst).
+
+What is signed off
+------------------
+
+* C1 of the top: SIGNOFF PASS on signoff/mrt-c1.toml (R43, its levels check reading the
+  partition's C0 run R42), and the release check passes (R44). Its [frozen] table against
+  C0's routed top keeps base_layers, ports, pins, pin order, outline, the clock tree, M8
+  and M9. The partition is C0's, unchanged.
+* The equivalence proof of C1's netlist against the patched RTL, before routing and after
+  (``make c1``), in two steps through a bridge netlist; it fails on a copy whose read term
+  skips the read clear.
+* C0 as in release 2.1, the speed grade 1250 as in release 2.0, and the 1.06 GHz A0 and B0
+  as in release 1.2. Their DEFs, rebuilt in the same checkout, equal release 2.1's byte for
+  byte. B0 of the top stays open on sign-off's frozen check (a tool row in signoff/pending,
+  with ``make check-eco-mrt`` standing in).
+
+What is new
+-----------
+
+* The specification gives ERROR.EMPTY_BITMAP and the revision code as C1's, with rows in
+  the table of concurrent events.
+* The patched bench adds runs ``test=empty_bitmap`` and ``test=empty_bitmap_reset``: the flag
+  set in mid-traffic and against CELLS_DROPPED, cleared by a write of one and kept by writes
+  without bit 1, kept when set and cleared in one core cycle, cleared by a core reset alone,
+  kept through a register reset alone, reads of ERROR and ID in the first cycle after each
+  reset, and a core reset right after a read of ERROR. Every earlier run passes on the
+  patched RTL and on C1's netlist.
+* ``make c1`` builds C1 in build/c1 (patched sources, the patched RTL's synthesis, the change
+  in two router sessions, GDS and the proofs), ``make checks-c1`` runs the project's checks
+  on it, ``make handoff-c1`` writes its views, and ``make signoff-c1`` does all of it from a
+  clean checkout. The spare-cell check lists the spares that a change used.
+
+C1 changes no figure of C0's timing, power or IR drop: its new paths have 120.7 ps of setup
+slack or more at SS and 16.6 ps of hold or more at FF. A0's synthesis had removed write data
+bit 1, so C1 holds it in a spare flip-flop on the register clock (review row 39). The SRAM's
+timing view is still typical only, so figures on SRAM paths, power and IR drop remain
+estimates.
+
 Release 2.1
 ===========
 
