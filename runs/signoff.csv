@@ -63,6 +63,22 @@ mrt-c0,setup_slack_ns,0.101757
 mrt-c0,synth_cells,10319
 mrt-c0,timed_endpoints,19383
 mrt-c0,wire_length_um,203334
+mrt-c1,bench_cycles_per_cell,4
+mrt-c1,bench_egress_cycles_per_flit,1
+mrt-c1,bench_latency_cycles,22
+mrt-c1,cell_area_um2,2739.99
+mrt-c1,core_area_um2,99179.2
+mrt-c1,die_area_um2,99274.3
+mrt-c1,excepted_endpoints,348
+mrt-c1,exceptions,10
+mrt-c1,hold_slack_ns,0.002181
+mrt-c1,max_delays_ns,0.943
+mrt-c1,period_ns,0.943
+mrt-c1,power_mw,219.793
+mrt-c1,setup_slack_ns,0.101757
+mrt-c1,synth_cells,10326
+mrt-c1,timed_endpoints,19387
+mrt-c1,wire_length_um,203810
 mrt_subtree,bench_cycles_per_cell,4
 mrt_subtree,bench_egress_cycles_per_flit,1
 mrt_subtree,bench_latency_cycles,22
