@@ -815,6 +815,17 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 18,446
      -
+   * - R42 to R44, release 2.2: clean call of make signoff-c1
+     - 6368c1a
+     - mrt_subtree-c0, mrt-c1, then mrt-c1 with ``--release``
+     - PASS, PASS, PASS
+     - +105.5, +101.8, +101.8
+     - 0
+     - +3.4, +2.2, +2.2 (10 ps)
+     -
+     - 0
+     - 20,834, 18,446
+     - 3,840.6, 2,740.0
 
 Records
 -------
@@ -839,3 +850,4 @@ Records
 * ``c0_trial.rst``: the trial metal-only change on the C0 top, its route, slew and slack per leg.
 * ``release_2_1.rst``: the closing runs of release 2.1, stepping C0, and the released DEFs rebuilt beside it.
 * ``c1_layouts.rst``: stepping C1's metal-only change (M1 to M4), its slew fixes and the equivalence runs E1 to E6.
+* ``release_2_2.rst``: the closing runs of release 2.2, stepping C1, and the released DEFs rebuilt beside it.
