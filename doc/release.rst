@@ -41,8 +41,9 @@ What is new
   on it, ``make handoff-c1`` writes its views, and ``make signoff-c1`` does all of it from a
   clean checkout. The spare-cell check lists the spares that a change used.
 
-C1 changes no figure of C0's timing, power or IR drop: its new paths have 120.7 ps of setup
-slack or more at SS and 16.6 ps of hold or more at FF. A0's synthesis had removed write data
+C1 changes no sign-off figure of C0's timing, power or IR drop (R43 against release 2.1's
+R36). Its new paths have 120.7 ps of setup slack or more at SS and 16.6 ps of hold or more at
+FF in the flow's own timing of layout M4 (runs/c1_layouts.rst). A0's synthesis had removed write data
 bit 1, so C1 holds it in a spare flip-flop on the register clock (review row 39). The SRAM's
 timing view is still typical only, so figures on SRAM paths, power and IR drop remain
 estimates.
