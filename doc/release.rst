@@ -1,7 +1,8 @@
 Release 2.2
 ===========
 
-Release 2.2 of Pupuke-MRT is the code of commit 6368c1a. It adds stepping C1, the first
+Release 2.2 of Pupuke-MRT is the code of commit 6368c1a; later commits add records,
+documents and the picture target ``make c1-picture`` only. It adds stepping C1, the first
 functional change made in metal on C0: ERROR bit 1 (EMPTY_BITMAP), a sticky flag set by every
 cell dropped for an empty bitmap, and the revision code 0x03 in ID (0x4D525403). The change is
 an RTL patch to the register file and package (``eco/c1_rtl.patch``), with the testbench and
