@@ -14,11 +14,13 @@ NETLIST_mrt ?= $(BUILD)/mrt/synth/synth.v
 SDC_mrt_subtree ?= constraints/mrt_subtree$(SDC_GRADE).func.sdc
 SDC_mrt ?= constraints/mrt$(SDC_GRADE).func.sdc
 
-# The top reads the placed partition's abstract and timing views
-BLOCK_LEFS_mrt := $(abspath $(BUILD)/mrt_subtree/pnr/mrt_subtree.lef)
-BLOCK_LIBS_SS_mrt := $(abspath $(BUILD)/mrt_subtree/pnr/mrt_subtree_SS.lib)
-BLOCK_LIBS_TT_mrt := $(abspath $(BUILD)/mrt_subtree/pnr/mrt_subtree_TT.lib)
-BLOCK_LIBS_FF_mrt := $(abspath $(BUILD)/mrt_subtree/pnr/mrt_subtree_FF.lib)
+# The top reads the placed partition's abstract and timing views, from the build folder of its own
+# grade or stepping unless PARTITION_BUILD names another
+PARTITION_BUILD ?= $(BUILD)
+BLOCK_LEFS_mrt := $(abspath $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree.lef)
+BLOCK_LIBS_SS_mrt := $(abspath $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_SS.lib)
+BLOCK_LIBS_TT_mrt := $(abspath $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_TT.lib)
+BLOCK_LIBS_FF_mrt := $(abspath $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_FF.lib)
 
 # Hold repair's own option: ends that meet the level's margin get no further padding
 PNR_HOLD_REPAIR_OPTIONS := -hold_missed_only
@@ -108,9 +110,9 @@ $(1)-pictures: $(BUILD)/$(1)/pnr/6_groute.odb flow/placement_map.py flow/congest
 	  || { tail -n 20 $(BUILD)/$(1)/pnr/logs/pictures.log; exit 1; }
 endef
 
-PNR_BLOCK_VIEWS_mrt := $(BUILD)/mrt_subtree/pnr/mrt_subtree.lef $(BUILD)/mrt_subtree/pnr/mrt_subtree_SS.lib \
-	$(BUILD)/mrt_subtree/pnr/mrt_subtree_TT.lib $(BUILD)/mrt_subtree/pnr/mrt_subtree_FF.lib
-PNR_BLOCK_GDS_mrt := $(BUILD)/mrt_subtree/final.gds
+PNR_BLOCK_VIEWS_mrt := $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree.lef $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_SS.lib \
+	$(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_TT.lib $(PARTITION_BUILD)/mrt_subtree/pnr/mrt_subtree_FF.lib
+PNR_BLOCK_GDS_mrt := $(PARTITION_BUILD)/mrt_subtree/final.gds
 
 $(eval $(call pnr_level,mrt_subtree))
 $(eval $(call pnr_level,mrt))
