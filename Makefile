@@ -24,6 +24,20 @@ endif
 # Stepping C1 (make c1 ...) is a functional change made in metal on the routed C0 top, in build/c1
 C1 := build/c1
 
+# Stepping D0 (make GRADE=d0 ...) is a new top on a narrower spine (flow/mrt-d0.tcl), synthesized from
+# the frozen RTL with C1's and D0's patches applied to copies in build/d0/src. It keeps C0's
+# constraints, which carry B0's figures, and places C0's partition unchanged.
+D0 := build/d0
+ifeq ($(GRADE),d0)
+SDC_GRADE := .c0
+PARTITION_BUILD := build/c0
+synth_design_mrt := designs/mrt-d0.json
+PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl
+FLAT_NETLISTS := $(D0)/mrt/pnr/8_finish.v build/c0/mrt_subtree/pnr/8_finish.v
+FLAT_BLOCK_SPEF := build/c0/mrt_subtree/pnr/8_finish.spef
+RESET_CHECK_ARGS := +id=4D525404
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -42,6 +56,12 @@ build/mrt_subtree/synth/synth.v build/mrt/synth/synth.v:
 
 SYNTH_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/pnr/8_finish.v
 SYNTH_NETLISTS_mrt = $(BUILD)/mrt/pnr/8_finish.v $(BUILD)/mrt_subtree/pnr/8_finish.v
+endif
+
+# D0's checks read its routed top beside C0's routed partition
+ifeq ($(GRADE),d0)
+SCAN_NETLISTS_mrt = $(D0)/mrt/pnr/8_finish.v build/c0/mrt_subtree/pnr/8_finish.v
+SYNTH_NETLISTS_mrt = $(D0)/mrt/pnr/8_finish.v build/c0/mrt_subtree/pnr/8_finish.v
 endif
 SIGNOFF_OUT := build/signoff
 
@@ -183,11 +203,27 @@ $(C1)/mrt/synth/synth.v: $(C1)/src/patched.stamp designs/mrt-c1.json tools/synth
 	$(MAKE) GRADE= BUILD=$(C1) synth_design_mrt=designs/mrt-c1.json $@
 endif
 
-# C1 starts from the routed C0 layouts, which make GRADE=c0 builds
+# C1 starts from the routed C0 layouts, which make GRADE=c0 builds, and D0 places C0's partition
 ifneq ($(GRADE),c0)
 build/c0/%:
 	$(MAKE) GRADE=c0 $@
 endif
+
+# Stepping D0: RTL, testbench and reference model as copies of the frozen ones with C1's patches and
+# then D0's applied
+D0_PATCHES := eco/c1_rtl.patch eco/c1_bench.patch eco/d0_rtl.patch eco/d0_bench.patch
+
+.PHONY: d0-sources
+d0-sources: $(D0)/src/patched.stamp
+
+$(D0)/src/patched.stamp: $(D0_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(D0)/src
+	mkdir -p $(D0)/src
+	cp -r rtl tb $(D0)/src/
+	$(foreach patch,$(D0_PATCHES),patch -d $(D0)/src -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+$(D0)/src/rtl/%.sv $(D0)/src/tb/%.sv: $(D0)/src/patched.stamp ;
 
 .PHONY: c1 signoff-c1
 c1: $(C1)/mrt/c1.gds $(C1)/mrt/synth/synth.v eq-c1-edit eq-c1 check-c1-eq-case
