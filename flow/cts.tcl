@@ -100,9 +100,11 @@ set buffers {}
 dict for {inst root} $ram_clock_nets {
   set pin [[$inst findITerm clk] getBBox]
   [$inst findITerm clk] connect [tree_net_near $root $pin [expr {$goal - $ram_clock_buffer_delay}]]
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set ram_box [$inst getBBox]
+  set side [expr {[$pin xCenter] > [$ram_box xCenter] ? 1 : -1}]
+  set inward [expr {[$pin yCenter] > [$ram_box yCenter] ? -1.0 : 1.0}]
   set x [expr {double([$pin xCenter]) / $dbu + $side * ($macro_pin_halo + 0.5)}]
-  set y [expr {double([$pin yCenter]) / $dbu - 1.0}]
+  set y [expr {double([$pin yCenter]) / $dbu + $inward}]
   dict set buffers $inst [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
     -location [list $x $y] -buffer_name ram_clock_buffer -net_name ram_clock]
 }

@@ -50,22 +50,59 @@ place_macro -macro_name [lindex $west_partitions 1] -orientation MY -exact -loca
 place_macro -macro_name [lindex $east_partitions 0] -orientation R0 -exact -location [list $east_x $north_y]
 place_macro -macro_name [lindex $east_partitions 1] -orientation R0 -exact -location [list $east_x $edge_margin_y]
 
-# Queue RAMs in the spine
-# The ingress queue stands below the north pins and the ingress registers. Root queue 0 feeds the
-# west pair and sits on the spine's west side above the middle, root queue 1 the east pair on the
-# east side below it, each facing the spine's logic.
+# Queue RAMs in the spine, north to south by the level's arrangement
+# A RAM on the spine's west side faces its pins east, one on the east side west, so that every pin
+# face looks at the spine's logic. The read data pins lie at the RAM's south end; a RAM whose reader
+# stands north of it is flipped, so that they face the reader. The ingress queue hangs below the
+# north pins and the ingress registers, root queue 0 stands above the middle band and root queue 1
+# below it.
 set ram_master [[ord::get_db] findMaster $queue_ram]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 set spine_west [expr {$column_width + $part_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set middle [expr {$die_height / 2.0}]
-place_macro -macro_name [[dict get $rams ingress_queue] getName] -orientation MY -exact \
-  -location [list [expr {$spine_west + $partition_halo}] [on_grid [expr {$die_height - $ingress_queue_drop - $ram_height}] 0.048]]
-place_macro -macro_name [[dict get $rams root_queue0] getName] -orientation MY -exact \
-  -location [list [expr {$spine_west + $partition_halo}] [on_grid [expr {$middle + $macro_halo}] 0.048]]
-place_macro -macro_name [[dict get $rams root_queue1] getName] -orientation R0 -exact \
-  -location [list [expr {$spine_east - $partition_halo - $ram_width}] [on_grid [expr {$middle - $macro_halo - $ram_height}] 0.048]]
+foreach {role place} $queue_ram_places {
+  lassign $place side height reader
+  set flip [expr {$reader eq "north"}]
+  if {$side eq "west"} {
+    set orient [expr {$flip ? "R180" : "MY"}]
+    set x [expr {$spine_west + $partition_halo}]
+  } else {
+    set orient [expr {$flip ? "MX" : "R0"}]
+    set x [expr {$spine_east - $partition_halo - $ram_width}]
+  }
+  switch $height {
+    north {
+      set y [expr {$die_height - $ingress_queue_drop - $ram_height}]
+    }
+    above_middle {
+      set y [expr {$middle + $middle_band / 2.0}]
+    }
+    below_middle {
+      set y [expr {$middle - $middle_band / 2.0 - $ram_height}]
+    }
+    default {
+      error "floorplan: $role has no height rule $height"
+    }
+  }
+
+  # A flipped RAM's pins would fall half a track off the M4 grid, so its place is moved up onto it
+  set pin_box [lindex [[lindex [[$ram_master findMTerm "rd_out\[0\]"] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$flip} {
+    set pin_y [expr {[$ram_master getHeight] - $pin_y}]
+  }
+  set tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+  set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set y [expr {round([on_grid $y 0.048] * $dbu)}]
+  set off_grid [expr {($y + $pin_y - [lindex $tracks 0]) % $step}]
+  if {$off_grid != 0} {
+    set y [expr {$y + $step - $off_grid}]
+  }
+  place_macro -macro_name [[dict get $rams $role] getName] -orientation $orient -exact \
+    -location [list $x [expr {double($y) / $dbu}]]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

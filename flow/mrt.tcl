@@ -15,7 +15,14 @@ set column_row_gap 0.108
 set edge_margin_y 0.96
 set partition_gap 4.128
 set spine_width 63.936
+# Queue RAMs: role, side of the spine and height rule, north to south
+set queue_ram_places {
+  ingress_queue {west north}
+  root_queue0 {west above_middle}
+  root_queue1 {east below_middle}
+}
 set ingress_queue_drop 20.0
+set middle_band 4.0
 set macro_halo 2.0
 set macro_pin_halo 3.0
 set partition_halo 3.0

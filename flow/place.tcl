@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A level whose writers all stand north of both queues puts the fork at the northern pin face instead
+# of between the queues, so that the write data crosses the southern queue's path only once.
+if {![info exists fork_buffer_place]} {
+  set fork_buffer_place mean
+}
 set forks {}
 dict for {net pins} $fork_loads {
   if {[llength $pins] < 2} {
@@ -46,7 +51,12 @@ dict for {net pins} $fork_loads {
     lappend xs [expr {double([$box xCenter]) / $dbu + $side * $fork_buffer_offset}]
     lappend ys [expr {double([$box yCenter]) / $dbu}]
   }
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  if {$fork_buffer_place eq "north"} {
+    set north [lsearch -exact $ys [tcl::mathfunc::max {*}$ys]]
+    set location [list [lindex $xs $north] [lindex $ys $north]]
+  } else {
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
   set buffer [insert_buffer -buffer_cell $fork_buffer_cell -load_pins $pins -location $location \
     -buffer_name fork_buffer -net_name fork]
   set_dont_touch $buffer

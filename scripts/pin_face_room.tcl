@@ -12,8 +12,8 @@ foreach ram [$block getInsts] {
   set y0 [expr {double([$box yMin]) / $dbu}]
   set y1 [expr {double([$box yMax]) / $dbu}]
 
-  # The pins face east on a mirrored RAM and west otherwise
-  if {[$ram getOrient] eq "MY"} {
+  # The pins face east on a RAM mirrored about its vertical axis and west otherwise
+  if {[$ram getOrient] in {MY R180}} {
     set x0 [expr {double([$box xMax]) / $dbu}]
     set x1 [expr {$x0 + $reach}]
   } else {
