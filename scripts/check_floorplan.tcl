@@ -30,6 +30,11 @@ if {$level eq "mrt_subtree"} {
 # The flow's settings for this level
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. flow $level.tcl]
+# A grade's or stepping's own settings, over the level's
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $flow_dir/$level-$::env(GRADE).tcl
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor $vt_flavors {
@@ -301,14 +306,56 @@ if {$level eq "mrt_subtree"} {
     pass "partitions in their corners and orientations, channels within $required_channel um, RAMs in the spine ([format %.1f [um [expr {$spine_east - $spine_west}]]] um)"
   }
 
+  # Spine as set, its RAMs north to south in the arrangement's order, each against its side's
+  # partition halo with its pin face towards the spine's logic and its read data towards its reader
+  set failures_before $failures
+  if {abs([um [expr {$spine_east - $spine_west}]] - $spine_width) > 0.001} {
+    fail "spine [format %.3f [um [expr {$spine_east - $spine_west}]]] um wide, the setting is $spine_width um"
+  }
+  set previous ""
+  foreach {role place} $queue_ram_places {
+    lassign $place side height reader
+    if {![dict exists $role_of $role]} {
+      continue
+    }
+    set inst [dict get $role_of $role]
+    set box [$inst getBBox]
+    set orient [expr {$side eq "west" ? ($reader eq "north" ? "R180" : "MY") : ($reader eq "north" ? "MX" : "R0")}]
+    if {[$inst getOrient] ne $orient} {
+      fail "$role is [$inst getOrient], expected $orient on the $side side with its reader [expr {$reader eq "north" ? "north" : "south"}] of it"
+    }
+    set halo [expr {round($partition_halo * $dbu)}]
+    if {($side eq "west" && [$box xMin] != $spine_west + $halo) || ($side eq "east" && [$box xMax] != $spine_east - $halo)} {
+      fail "$role does not stand $partition_halo um from the $side pair"
+    }
+    if {$previous ne "" && [$box yMax] > [[$previous getBBox] yMin]} {
+      fail "$role is not south of [$previous getName]"
+    }
+    if {($height eq "above_middle" && [$box yMin] < [$die yCenter]) || ($height eq "below_middle" && [$box yMax] > [$die yCenter])} {
+      fail "$role is not [string map {_ { }} $height]"
+    }
+    set previous $inst
+  }
+  if {$failures == $failures_before} {
+    pass "spine [format %.3f $spine_width] um, [llength $rams] RAMs north to south with their pin faces towards the logic"
+  }
+
   # Pins: north ports over the spine, egress groups on the west and east edges north to south,
   # each where its partition pin meets the edge
   set failures_before $failures
+  set north_low ""
+  set north_high ""
   foreach name [port_bits $north_ports] {
     set box [pin_box $name]
     if {$box eq "" || [$box yMax] != [$die yMax]} {
       fail "$name is not on the north edge"
+    } else {
+      set north_low [expr {$north_low eq "" ? [$box xMin] : min($north_low, [$box xMin])}]
+      set north_high [expr {$north_high eq "" ? [$box xMax] : max($north_high, [$box xMax])}]
     }
+  }
+  if {$north_low ne "" && abs(($north_low + $north_high) / 2 - ($spine_west + $spine_east) / 2) > round(0.1 * $dbu)} {
+    fail "the north pins are not centred on the spine"
   }
   set previous_low {}
   set column_buffers 0
@@ -389,12 +436,18 @@ if {$level eq "mrt_subtree"} {
       fail "the $side column is [format %.3f $width] um wide, expected $required_column"
     }
   }
+  # A stepping with spare cells keeps its column clusters there by its plan
+  set column_spares "^$"
+  if {[info exists spare_plan_file]} {
+    source $spare_plan_file
+    set column_spares "^[dict get $spare_plan prefix].*column"
+  }
   set strangers 0
   foreach inst [$block getInsts] {
     set cell [$inst getBBox]
     set in_column [expr {[$cell xMin] < [$die xMin] + round($required_column * $dbu)
                          || [$cell xMax] > [$die xMax] - round($required_column * $dbu)}]
-    if {$in_column && ![[$inst getMaster] isFiller]
+    if {$in_column && ![[$inst getMaster] isFiller] && ![regexp $column_spares [$inst getName]]
         && [[$inst getMaster] getName] ni [list $port_buffer_cell $column_tap_cell]} {
       incr strangers
       if {$strangers <= 5} {
@@ -403,7 +456,77 @@ if {$level eq "mrt_subtree"} {
     }
   }
   if {$failures == $failures_before} {
-    pass "port buffer columns of $required_column um with taps and port buffers only"
+    pass "port buffer columns of $required_column um with taps, port buffers and the spare plan's column cells only"
+  }
+
+  # Column supply: at each M6 supply pin on a partition's outer edge an M6 strap of its net crosses the
+  # column, and two M7 straps run the column's full height, each found from the objects themselves
+  set failures_before $failures
+  set m6 [[$block getTech] findLayer M6]
+  set m7 [[$block getTech] findLayer M7]
+  set column [expr {round($required_column * $dbu)}]
+  set joins 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] in [list $m6 $m7]} {
+          lappend straps $box
+        }
+      }
+    }
+    foreach {side low high} [list west [$die xMin] [expr {[$die xMin] + $column}] east [expr {[$die xMax] - $column}] [$die xMax]] {
+      set full_height 0
+      foreach box $straps {
+        if {[$box getTechLayer] eq $m7 && [$box xMin] >= $low && [$box xMax] <= $high
+            && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+          incr full_height
+        }
+      }
+      if {$full_height != 1} {
+        fail "the $side column has $full_height full-height M7 straps of $net_name, expected 1"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $partition} {
+        continue
+      }
+      set part [$inst getBBox]
+      set west_side [expr {[$part xMin] < [$die xCenter]}]
+      set low [expr {$west_side ? [$die xMin] : [$part xMax]}]
+      set high [expr {$west_side ? [$part xMin] : [$die xMax]}]
+      set pins 0
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $m6} {
+            continue
+          }
+          incr pins
+          set y_low [expr {[$part yMin] + [$shape yMin]}]
+          set y_high [expr {[$part yMin] + [$shape yMax]}]
+          set found 0
+          foreach box $straps {
+            if {[$box getTechLayer] eq $m6 && [$box yMin] <= $y_low && [$box yMax] >= $y_high
+                && [$box xMin] <= $low + round(0.2 * $dbu) && [$box xMax] >= $high - round(0.2 * $dbu)} {
+              set found 1
+              break
+            }
+          }
+          if {!$found} {
+            fail "no M6 strap of $net_name crosses the column at [$inst getName]'s pin at y [format %.3f [um $y_low]]"
+          } else {
+            incr joins
+          }
+        }
+      }
+      if {$pins == 0} {
+        fail "[$inst getName] has no M6 pin of $net_name"
+      }
+    }
+  }
+  if {$failures == $failures_before} {
+    pass "column supply: $joins M6 straps across the columns at the partitions' supply pins, M7 straps of full height"
   }
 }
 
@@ -412,7 +535,7 @@ set intrusions 0
 foreach macro $blocks {
   set box [$macro getBBox]
   if {[[$macro getMaster] getName] eq $queue_ram} {
-    set pin_side [expr {[$macro getOrient] eq "MY" ? "east" : "west"}]
+    set pin_side [expr {[$macro getOrient] in {MY R180} ? "east" : "west"}]
     set west [expr {$pin_side eq "west" ? $macro_pin_halo : $macro_halo}]
     set east [expr {$pin_side eq "east" ? $macro_pin_halo : $macro_halo}]
   } else {

@@ -111,7 +111,7 @@ check-flat-timing-b0: $(BUILD)/mrt/eco/9_eco.odb $(BUILD)/mrt_subtree/eco/9_eco.
 # Port buffers at the top, counting the partitions' own buffer at each of their pins
 .PHONY: check-port-buffers
 check-port-buffers:
-	cd scripts && python3 port_buffers.py --top mrt ../$(BUILD)/mrt/pnr/8_finish.v ../$(BUILD)/mrt_subtree/pnr/8_finish.v
+	cd scripts && python3 port_buffers.py --top mrt ../$(BUILD)/mrt/pnr/8_finish.v ../$(PARTITION_BUILD)/mrt_subtree/pnr/8_finish.v
 
 .PHONY: check-port-buffers-b0
 check-port-buffers-b0:
@@ -403,3 +403,48 @@ check-c1-port-buffers: $(C1)/mrt/eco/9_c1.odb
 check-c1-spares: $(C1)/mrt/eco/9_c1.odb
 	timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level mrt --plan flow/spares-mrt.tcl --def $(C1_DEF) \
 	  $(foreach lef,$(SPARE_LEFS_mrt_subtree) $(C1_BLOCK_LEF),--lef $(lef)) --used $(C1)/mrt/eco/reports/c1_used.rpt
+
+# Stepping D0, its own top on C0's partition (make GRADE=d0 ...): B0's bars in C0's constraints, the
+# floorplan check on D0's spine and its faulty copies, the spine's figures beside C0's and the cuts at
+# the middle band, flat timing, scan shift, the four-state reset on D0's RTL and routed netlist, SLVT
+# share, channels, hold buffers against 10% of cell area, port buffers, the spare cells and their
+# faulty copies, and equivalence of the routed netlist with D0's RTL
+.PHONY: checks-d0 check-floorplan-cases check-spine-figures check-spine-cuts eq-d0-route
+checks-d0: check-c0-bars check-floorplan-mrt check-floorplan-cases check-spine-figures check-spine-cuts \
+	check-flat-timing check-scan-mrt check-reset-mrt check-slvt-mrt check-channels check-hold-grade-mrt \
+	check-port-buffers check-spares-mrt check-spare-cases-mrt eq-mrt eq-d0-route
+
+# Each planted fault names the words that its FAIL line must hold
+FLOORPLAN_CASES := ram_turned:expected column_strap_missing:M6.strap
+
+check-floorplan-cases: $(BUILD)/mrt/pnr/4_place.odb
+	@rm -rf $(CHECKS)/floorplan_cases && mkdir -p $(CHECKS)/floorplan_cases
+	@python3 tests/cases/plant_floorplan_faults.py $(BUILD)/mrt/pnr/4_place.def $(CHECKS)/floorplan_cases \
+	  > $(CHECKS)/floorplan_cases/plant.log 2>&1 || { echo "FAIL no faults planted"; cat $(CHECKS)/floorplan_cases/plant.log; exit 1; }
+	@status=0; for case in $(FLOORPLAN_CASES); do \
+	  name=$${case%%:*}; words=$${case#*:}; log=$(CHECKS)/floorplan_cases/$$name.log; \
+	  if LEVEL=mrt DEF=$(CHECKS)/floorplan_cases/$$name.def BLOCK_LEFS="$(BLOCK_LEFS_mrt)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "FAIL $$name passes"; status=1; \
+	  elif grep -q "^FAIL.*$$words" $$log; then \
+	    echo "PASS $$name fails: $$(grep -m 1 "^FAIL.*$$words" $$log)"; \
+	  else \
+	    echo "FAIL $$name does not fail on '$$words'"; grep '^FAIL' $$log | head -n 3; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Die area, spine width, the spine's standard-cell utilization and wire length of this top and of C0's
+check-spine-figures: $(BUILD)/mrt/pnr/8_finish.odb build/c0/mrt/pnr/8_finish.odb
+	@echo "$(if $(GRADE),$(GRADE),A0) top"
+	$(call layout_check,spine_figures.tcl,$(LAYOUT_DEF_mrt),$(CHECK_BLOCK_LEFS_mrt))
+	@echo "C0 top"
+	$(call layout_check,spine_figures.tcl,build/c0/mrt/pnr/8_finish.def,$(abspath build/c0/mrt_subtree/pnr/mrt_subtree.lef))
+
+# Wires against tracks across the spine at both edges of the middle band, from the global route
+check-spine-cuts: $(BUILD)/mrt/pnr/6_groute.odb
+	timeout $(CHECK_TIMEOUT) python3 scripts/spine_cuts.py --segments $(BUILD)/mrt/pnr/6_groute.segments \
+	  --def $(BUILD)/mrt/pnr/6_groute.def --floorplan $(BUILD)/mrt/pnr/reports/1_floorplan.rpt
+
+# The routed netlist, with scan and spares, against the RTL
+eq-d0-route: $(BUILD)/mrt/pnr/8_finish.odb
+	$(MAKE) eq-mrt EQ_NETLIST=$(BUILD)/mrt/pnr/8_finish.v EQ_DIR=$(BUILD)/eq/mrt_route
