@@ -46,6 +46,10 @@ step c0-early-mrt_subtree signoff run signoff/mrt_subtree-c0.toml --early build/
     --out build/ci/early-mrt_subtree-c0
 step c1-patches make c1-sources
 step c1-bench signoff run signoff/mrt-c1.toml --only lock,design,bench --out build/ci/signoff-mrt-c1
+step d0-patches make d0-sources
+step d0-bench signoff run signoff/mrt-d0.toml --only lock,design,bench --out build/ci/signoff-mrt-d0
+step d0-place make GRADE=d0 mrt-place check-floorplan-mrt check-floorplan-cases
+step d0-early signoff run signoff/mrt-d0.toml --early build/d0/mrt/pnr/4_place.def --out build/ci/early-mrt-d0
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

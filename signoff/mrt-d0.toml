@@ -1,0 +1,83 @@
+# Sign-off of the top's stepping D0: C1's function synthesized from D0's patched RTL into a top with
+# a narrower spine, over the partition's C0 layout and views. Its RTL, testbench and reference model
+# are the patched copies that make writes to build/d0/src.
+include = "signoff/mrt.limits.toml"
+design = "designs/mrt-d0.json"
+
+# B0's 10 ps of hold uncertainty and 120 ps of data transition are set in C0's SDCs, which D0 keeps.
+# make GRADE=d0 checks-d0 holds them to the bars.
+[[mode]]
+name = "func"
+sdc = ["constraints/mrt.c0.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrt.c0.shift.sdc"]
+
+[files]
+synth = "build/d0/mrt/synth/synth.v"
+def = "build/d0/mrt/pnr/8_finish.def"
+gds = "build/d0/mrt/final.gds"
+
+# The outline is new, so there is no frozen table. The spine is narrower than C0's by the die area
+# that this goal gives back.
+[[goal]]
+figure = "die_area_um2"
+max = 95010
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# The partition is C0's, unchanged
+[[macro]]
+name = "mrt_subtree"
+lef = "build/c0/mrt_subtree/pnr/mrt_subtree.lef"
+gds = "build/c0/mrt_subtree/final.gds"
+lib = { slow = "build/c0/mrt_subtree/pnr/mrt_subtree_SS.lib", typical = "build/c0/mrt_subtree/pnr/mrt_subtree_TT.lib", fast = "build/c0/mrt_subtree/pnr/mrt_subtree_FF.lib" }
+report = "build/signoff/mrt_subtree-c0/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# Unused write data bits; bit 1 clears EMPTY_BITMAP
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]",
+         "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]",
+         "csr_wdata[14]", "csr_wdata[15]"]
+reason = "bits 2 to 15 of every register are read-only or read zero, so writes ignore them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pins, each into a two-stage synchronizer of its own domain"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request"]
+reason = "request of the four-phase handshake, into a two-stage synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_core.acknowledge"]
+reason = "acknowledge of the four-phase handshake, into a two-stage synchronizer in the register domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.access_write", "u_csr_port.access_address", "u_csr_port.access_data"]
+reason = "held in the register domain while the request is up, and read in the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data"]
+reason = "held in the core domain while the acknowledge is up, and read in the register domain only behind the synchronized acknowledge"
+
+[routing]
+top_supply_layer = "M9"
