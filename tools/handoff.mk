@@ -25,7 +25,7 @@ HANDOFF_GDS_$(GRADE)_mrt_subtree := $(BUILD)/mrt_subtree/final.gds
 HANDOFF_GDS_$(GRADE)_mrt := $(BUILD)/mrt/final.gds
 HANDOFF_SDC_$(GRADE) := $(SDC_GRADE)
 HANDOFF_BLOCK_$(GRADE) := $(BUILD)/mrt_subtree/pnr
-HANDOFF_REVISIONS := $(if $(GRADE),$(GRADE),A0 B0)
+HANDOFF_REVISIONS := $(if $(filter d0,$(GRADE)),,$(if $(GRADE),$(GRADE),A0 B0))
 
 # Views of revision R at level L: $(call handoff_level,R,L)
 define handoff_level
@@ -68,3 +68,13 @@ endif
 
 .PHONY: handoff-c1
 handoff-c1: $(HANDOFF_DIR)/C1/mrt/done
+
+# Stepping D0: its own top alone, over the C0 partition's views and with C0's constraints
+ifeq ($(GRADE),d0)
+HANDOFF_DB_D0_mrt := $(BUILD)/mrt/pnr/8_finish.odb
+HANDOFF_GDS_D0_mrt := $(BUILD)/mrt/final.gds
+HANDOFF_SDC_D0 := .c0
+HANDOFF_BLOCK_D0 := build/c0/mrt_subtree/pnr
+$(eval $(call handoff_level,D0,mrt))
+HANDOFF_TARGETS := $(HANDOFF_DIR)/D0/mrt/done
+endif
