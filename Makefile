@@ -81,6 +81,10 @@ help:
 	@echo "make GRADE=1250 TARGET  any layout or check target on the speed grade 1250"
 	@echo "make signoff-c0  stepping C0 from a clean checkout: A0's layouts, then C0's, then sign-off"
 	@echo "make GRADE=c0 TARGET  any layout or check target on stepping C0"
+	@echo "make c1          stepping C1, a metal-only change on the routed C0 top, with its proof"
+	@echo "make signoff-c1  stepping C1 from a clean checkout: A0's and C0's layouts, C1, then sign-off"
+	@echo "make signoff-d0  stepping D0 from a clean checkout: C0's partition, D0's top, then sign-off"
+	@echo "make GRADE=d0 TARGET  any layout or check target on stepping D0's top"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -247,6 +251,31 @@ signoff-record-mrt-c1: signoff-record-mrt_subtree-c0
 
 signoff-release-mrt-c1: signoff-record-mrt-c1
 	$(call signoff_run,mrt-c1,--release,$(SIGNOFF_OUT)/release/mrt-c1)
+endif
+
+# Sign-off of stepping D0 from a clean checkout: the A0 partition that C0's frozen table starts from,
+# C0's partition with its views and parasitics, D0's top, then the partition's C0 record run that
+# D0's levels check reads, D0's record and release runs, its own checks and its hand-off views
+.PHONY: signoff-d0 checks-d0-top handoff-d0
+signoff-d0:
+	$(MAKE) GRADE= mrt_subtree-gds
+	$(MAKE) GRADE=c0 mrt_subtree-gds mrt_subtree-views mrt_subtree-spef
+	$(MAKE) GRADE=d0 mrt-gds mrt-spef
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-release-mrt-d0 checks-d0-top handoff-d0
+
+checks-d0-top:
+	$(MAKE) GRADE=d0 checks-d0
+
+handoff-d0:
+	$(MAKE) GRADE=d0 handoff
+
+ifeq ($(GRADE),)
+.PHONY: signoff-record-mrt-d0 signoff-release-mrt-d0
+signoff-record-mrt-d0: signoff-record-mrt_subtree-c0
+	$(call signoff_run,mrt-d0,--record,$(SIGNOFF_OUT)/mrt-d0)
+
+signoff-release-mrt-d0: signoff-record-mrt-d0
+	$(call signoff_run,mrt-d0,--release,$(SIGNOFF_OUT)/release/mrt-d0)
 endif
 
 # Placement picture of C1, with the spares that the change used drawn apart
