@@ -294,9 +294,9 @@ ignores writes. Writes to read-only registers and bits are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x4D525401 (A0, B0, C0); 0x4D525403 (C1)
+     - 0x4D525401 (A0, B0, C0); 0x4D525403 (C1); 0x4D525404 (D0)
      - Identification word. Bits [7:0] are the stepping's revision code: 0x01 on A0, B0
-       and C0, 0x03 on C1.
+       and C0, 0x03 on C1, 0x04 on D0.
    * - 0x01
      - CTRL
      - RW
@@ -307,7 +307,8 @@ ignores writes. Writes to read-only registers and bits are ignored.
      - ERROR
      - W1C
      - 0x00000000
-     - Bit 0 INGRESS_OVERRUN. Bit 1 EMPTY_BITMAP (C1 only; reads zero on A0, B0 and C0).
+     - Bit 0 INGRESS_OVERRUN. Bit 1 EMPTY_BITMAP (revision code 0x03 or more; reads zero
+       on A0, B0 and C0).
        Bit ``16 + g`` EGRESS_CREDIT_OVERFLOW for group ``g``. Other bits read zero.
    * - 0x03
      - CELLS_ACCEPTED
@@ -334,12 +335,13 @@ ignores writes. Writes to read-only registers and bits are ignored.
 Counters count events a few cycles after they are seen at the ports, and a read returns
 the value at the cycle in which the core performs it.
 
-ERROR.EMPTY_BITMAP (C1 only) is a sticky flag set by every cell that the tree drops for
+ERROR.EMPTY_BITMAP is a sticky flag set by every cell that the tree drops for
 an empty bitmap, the same event that CELLS_DROPPED counts: the flag sets at the edge at
 which the counter counts the cell. A write with bit 1 set clears it; a flag set in the cycle of that
 write stays set. A core reset alone clears it, as every sticky flag; a register reset
-alone leaves it. Software tells C1 from the earlier steppings by the revision code in
-ID before it relies on the flag.
+alone leaves it. The flag exists where the revision code in ID is 0x03 or more (C1 and D0),
+and software must test for that range, not for one code, before it relies on the flag. A
+test for exactly 0x03 misses the flag on D0.
 
 Concurrent events
 -----------------
@@ -351,12 +353,12 @@ Concurrent events
      - Outcome
    * - Sticky flag set and a write of 1 to that bit
      - The flag stays set. No error is lost.
-   * - Cell dropped for an empty bitmap and a write of 1 to ERROR bit 1 (C1)
+   * - Cell dropped for an empty bitmap and a write of 1 to ERROR bit 1 (C1, D0)
      - EMPTY_BITMAP stays set, and CELLS_DROPPED counts the cell.
-   * - Core reset with EMPTY_BITMAP set (C1)
+   * - Core reset with EMPTY_BITMAP set (C1, D0)
      - The flag is clear when the reset ends. A read of ERROR that the core performed
        before the reset began completes with the flag as read.
-   * - Register reset with EMPTY_BITMAP set (C1)
+   * - Register reset with EMPTY_BITMAP set (C1, D0)
      - The flag stays set.
    * - Counter increment and a write to the counter
      - The write is ignored and the counter counts.
