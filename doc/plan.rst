@@ -985,3 +985,171 @@ Proof
     against C1's netlist. Both run on the change's netlist before routing and on the routed
     one (``make c1``). A copy of C1's netlist whose read term skips the read clear fails the
     first step.
+
+Stepping D0
+~~~~~~~~~~~
+
+D0 is a full-layer stepping of the top. It synthesizes C1's function into ordinary logic, so the
+flag and its read-back no longer hang on a chain of spares, and it gives back die area at the top,
+whose spine ran at about 12% standard-cell utilization on C0 while the partitions run at 56%.
+The partition is C0's, unchanged: the same layout, abstract and timing views, placed four times as
+on C0. D0 is variant ``d0`` of the top (``make GRADE=d0``), with settings ``flow/mrt-d0.tcl`` read
+over the top's own and the build folder ``build/d0``. Its RTL is the frozen RTL with C1's patch
+and ``eco/d0_rtl.patch``, which changes the revision code to 0x04 and nothing else, applied to a
+copy in ``build/d0/src``. It keeps C0's constraints, so B0's figures hold from synthesis on, and
+C0's spare plan.
+
+Outline
+    Only the spine can give area back, since the width is two partitions, two port buffer columns
+    and the spine, and the height is two partitions and their channel. A queue RAM in a spine of
+    one RAM column takes the 3 um halo to the partition behind it, its 33.25 um, its 3 um pin-side
+    halo and the 3 um halo of the partition that its pin face looks at: 42.25 um before any row.
+    The rest of the width is the strip of rows on the pin face, which holds the RAM's write and
+    read registers, takes its 520 pin escapes and carries the buses that pass it. On C0 that strip
+    is 21.686 um. D0 lays out 48.384 um first (112 steps of 0.432 um), a strip of 6.134 um, and
+    widens only where global route shows the strip as the cause, by the least width that clears
+    it, to at most 53.136 um (123 steps). The east pair moves west by the spine's change, a whole
+    number of 0.432 um steps, so it stays on the site and every routing track pitch.
+
+.. list-table:: Top outlines
+   :header-rows: 1
+
+   * - Stepping
+     - Spine
+     - Pin-face strip
+     - Die
+     - Area
+   * - A0, B0, C0, C1
+     - 63.936 um
+     - 21.686 um
+     - 251.424 x 394.848 um
+     - 99,274 um2
+   * - D0
+     - 48.384 um
+     - 6.134 um
+     - 235.872 x 394.848 um
+     - 93,134 um2 (6.2% less)
+   * - D0's upper bound
+     - 53.136 um
+     - 10.886 um
+     - 240.624 x 394.848 um
+     - 95,010 um2 (4.3% less), the sign-off goal
+
+Spine
+    The data flow sets the order from north to south, as on C0. The three RAMs stand in two
+    staggered columns, and each faces its pins towards the spine's logic. Their read data pins lie
+    at the RAM's south end (rd_out in the bottom 12.3 um of the R0 view), so a RAM whose reader
+    stands north of it is flipped about its horizontal axis. The flipped RAM would have its pins
+    half a track off the M4 grid, so the floorplan moves it 24 nm up onto the grid, found from a
+    pin of the RAM and the track grid. The middle band between the root queues is 40 um, which
+    keeps root queue 0 below the north partitions' entry pins (281.0 to 296.0 um) and root queue
+    1 above the south ones (82.5 to 97.4 um), and leaves the root node a band of 64 um. Each
+    partition's entry pins stand on its spine-facing edge, so each second-level node drives one
+    bus about 90 um north and one about 105 um south. The north pins (251 at 0.096 um, 24 um)
+    stay centred on the spine.
+
+.. list-table:: D0's spine, north to south
+   :header-rows: 1
+
+   * - Band or RAM
+     - y (um)
+     - Holds
+   * - north band
+     - 374.8 to 394.8
+     - north pins, ingress registers
+   * - ingress queue, west side, pins east (MY)
+     - 328.0 to 374.8
+     - read data at its south end, towards the root node
+   * - root node band, full width
+     - 264.2 to 328.0
+     - root node, register file, north partitions' entry pins
+   * - root queue 0, west side, pins east (MY)
+     - 217.4 to 264.2
+     - read data at its south end, towards the west node
+   * - middle band, full width
+     - 177.4 to 217.4
+     - both second-level nodes and their entry links
+   * - root queue 1, east side, pins west, flipped (MX)
+     - 130.6 to 177.4
+     - read data at its north end, towards the east node
+   * - south band, full width
+     - 1.0 to 130.6
+     - south partitions' entry pins
+
+Shared write data
+    The root node's head register writes both root queues. A0 and C0 buffer each such net at
+    its fork, at the mean of both pin faces, which on D0 falls in the middle band: every bit
+    then crossed root queue 0's south edge twice, once down to the fork and once back up to
+    root queue 0's pins. On D0 the fork stands at root queue 0's pin face (``fork_buffer_place
+    north``), so the write data to root queue 1 crosses the middle band once.
+
+Cuts at the middle band
+    The densest horizontal cuts are at the two edges of the middle band. At root queue 0's south
+    edge they carry the two northbound entry buses and their credits (about 260 wires), the
+    root node's write data to root queue 1 (about 266), root queue 0's read data to the west
+    node (about 262), and clocks, resets, status, the register port and scan (about 80), some
+    860 wires. Over the RAM only M5 and M7 run, and beside it the strip and halos add M3. At
+    48.384 um the global route of layout N3 reads, before straps:
+
+.. list-table:: Wires against tracks at the middle band's edges (N3, global route)
+   :header-rows: 1
+
+   * - Cut
+     - M3
+     - M5
+     - M7
+     - All
+   * - root queue 0, south edge (217.44 um)
+     - 202 / 309
+     - 425 / 1,008
+     - 282 / 756
+     - 908 / 2,073 (44%)
+   * - root queue 1, north edge (177.43 um)
+     - 188 / 310
+     - 364 / 1,008
+     - 256 / 756
+     - 806 / 2,074 (39%)
+
+Width reached
+    48.384 um, the first width laid out, because global route at that width clears without
+    overflow once the logic sits where the data flow puts it. The first layout (N1 in
+    ``runs/d0_layouts.rst``) overflowed by one track on one gcell edge, in the pin-face strip at
+    root queue 0's south edge, among the write-data forks' nets. Moving the forks to root queue
+    0's pin face and turning root queue 1's read data towards its reader cleared it (N2, N3), so
+    the strip was not the cause and the spine was not widened. The strip's M3 is the fullest
+    layer at that cut (65%). D0's die is 93,134 um2 against the goal of 95,010 um2.
+
+Clock
+    The core clock still enters on the north edge and runs down the spine to the four partition
+    clock pins, balanced against the partitions' insertion delay, with each RAM clocked 50 ps
+    ahead of the registers' mean arrival, as on C0. On N3 the registers' mean arrival at SS is
+    517.1 ps (C0 453.9 ps). The ingress queue's clock lands 20 ps after its goal (487.5 ps
+    against 467.1 ps), which takes that much hold from its write-data pins at FF. They are the
+    design's worst hold, +0.7 ps in sign-off with 10 ps of uncertainty.
+
+Grid in the east half
+    The grid keeps C0's layers, widths and pitches, with M8 and M9 for power. The east pair and
+    the east column move by 15.552 um, which is 2.88 M5 and M6 strap pitches and 1.44 M7 pitches,
+    so nothing in the east half may be placed from C0's coordinates. Every connection there is
+    found from its own object: the partitions' M6 supply pins run their full width and join the
+    M7 straps wherever these cross them, each RAM's M4 bars join the M5 straps wherever these
+    cross them, the east column's M5 pair is mirrored from the die's east edge, its M7 straps
+    stand at their offsets from that edge, and its M6 straps are cut to the partition's own M6
+    supply pins, found by query. The floorplan check holds the column supply (an M6 strap across
+    the column at each of the partitions' 1,728 M6 supply pin shapes, and one full-height M7
+    strap of each net in each column), and sign-off's grid and IR checks read the rest.
+
+Spares
+    C0's spare plan (``flow/spares-mrt.tcl``) stands unchanged: the same kinds, counts, clusters
+    and rules, 364 spares, each site found from its unit's narrow registers or its ports. The
+    sites follow the logic to its new places with no coordinates.
+
+Utilization and wire
+    ``scripts/spine_figures.tcl`` measures the spine's standard-cell utilization as the area of
+    standard cells whose centre lies in the spine, fill left out, over the spine's area less the
+    RAMs'. On the routed tops it reads 18.1% on D0 (2,618 um2 of cells) against 12.3% on C0
+    (2,536 um2), and the top's routed signal wire is 223,021 um on D0 against 203,613 um on C0.
+    Most of the difference is the shared write data. The root queues stand 40 um apart on D0
+    instead of 4 um on C0, so each of the 256 bits runs about 90 um from root queue 0's pin
+    face to root queue 1's, some 23,000 um by count. D0 also has 1,750 more placed cells than C1
+    (20,196 against 18,446 in sign-off), mostly repair buffers on those longer nets.
