@@ -8,8 +8,9 @@ the plan, rows 17 to 21 from the review of the changed top floorplan, in which e
 egress port gets a buffer in a column along the die edge, and rows 22 to 27 from the
 review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
 band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250,
-rows 30 to 36 from the review of stepping C0 and its spare cells, and rows 37 to 39 from the
-review of stepping C1, the first functional change made in metal on C0.
+rows 30 to 36 from the review of stepping C0 and its spare cells, rows 37 to 39 from the
+review of stepping C1, the first functional change made in metal on C0, and rows 40 to 44 from
+the review of stepping D0 and its narrower spine.
 Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -385,3 +386,53 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Bench ``test=empty_bitmap`` clears by a write of one and keeps the flag on a write of
        zero, on the patched RTL and the C1 netlist; sign-off's crossing check; the
        equivalence proof with the RTL's write data bit 1 mapped to that spare flip-flop.
+   * - 40
+     - The spine's floor with one RAM column was counted without the halo of the partition that
+       the RAM's pin face looks at, and the densest cut without root queue 0's read data to the
+       west node below it. With it, 48.384 um leaves a 6.134 um strip of rows on the pin face,
+       against C0's 21.686 um, and each edge of the middle band carries about 860 wires.
+     - serious
+     - The plan counts 42.25 um before any row and about 860 wires at each edge of the middle
+       band, names the pin-face strip as the risk, and takes the width from global route and
+       its congestion map, not from the count.
+     - Global route of D0's top at 48.384 um with its map and overflow (N1 to N3), and the cut
+       reader at both edges (908 and 806 wires of about 2,070 tracks on N3).
+   * - 41
+     - A die-area goal just above the planned die leaves no room for the plan's fallback: one
+       0.432 um step of the spine costs 170.6 um2, so widening at all would fail the goal.
+     - serious
+     - The spine is laid out at 48.384 um and may widen only where global route shows the
+       pin-face strip as the cause, by the least width that clears it, to at most 53.136 um.
+       The goal is the upper end, 95,010 um2, and the README gives the width reached and why.
+     - Sign-off's goal on die_area_um2 in D0's configuration, and the layout records
+       (``runs/d0_layouts.rst``).
+   * - 42
+     - The east pair moves by 15.552 um, which is not a whole number of M5, M6 or M7 strap
+       pitches, so a strap, via or column supply joint placed from C0's coordinates misses the
+       east partitions and the east column.
+     - minor
+     - Every strap, via and column supply joint in the east half is found from its own object:
+       the partitions' and RAMs' supply pins, the die's east edge, and the partitions' M6
+       supply pins for the column's M6 straps.
+     - Sign-off's grid and IR checks on D0, and the floorplan check of the column supply, which
+       fails on a copy with one column strap taken out.
+   * - 43
+     - Software written for C1 may test the revision code for exactly 0x03. On D0 it reads
+       0x04, takes EMPTY_BITMAP as absent and leaves cells dropped for an empty bitmap
+       unreported.
+     - minor
+     - The specification says that the flag exists where the revision code is 0x03 or more,
+       and the integration notes tell software to test that range.
+     - D0's bench reads ID and ERROR bit 1 on D0's RTL and netlist (``test=register_reset``,
+       ``test=registers``, ``test=empty_bitmap``), the four-state reset check reads ID
+       0x4D525404, and the integration notes.
+   * - 44
+     - On D0 the read data of root queue 1 leave at its south end while its reader, the east
+       node, stands north of it, and the shared write data forked at the mean of both pin
+       faces cross root queue 0's south edge twice. The first layout overflowed at that edge.
+     - minor
+     - Root queue 1 is flipped so that its read data face its reader, and moved onto the M4
+       grid that the flip leaves it half a track off. The fork stands at root queue 0's pin
+       face.
+     - Layouts N1 to N3 and the floorplan check, which fails on a copy with root queue 1
+       turned back.
