@@ -41,7 +41,8 @@ run. Every port has a buffer in the top. The egress ports' buffers (BUFx6f) stan
 1.296 um column of rows along the west and east die edges, each within a row of its pin,
 so the chip sees the top's own buffer at every port. Port budgets count from the mean
 clock arrival at the design's registers, not from the clk pin. The die is
-251.424 x 394.848 um and the top routes signals on M1 to M7.
+251.424 x 394.848 um on A0 to C1 and 235.872 x 394.848 um on D0, and the top routes signals on
+M1 to M7.
 
 Power
 -----
@@ -120,11 +121,40 @@ C0's partition unchanged, so its ports, pins, outline, cells, fill and clock tre
 Software sees one difference in the registers: ID reads 0x4D525403 (revision code 0x03,
 against 0x01 on A0, B0 and C0), and ERROR bit 1 is EMPTY_BITMAP, a sticky flag set by each
 cell dropped for an empty bitmap and cleared by a write of one (doc/interface.rst). Software
-should read ID before it relies on the flag. ``make handoff-c1`` writes the top's views
-from C1's routed database under build/handoff/C1/mrt, with C0's constraints and the C0
+should read ID before it relies on the flag, and test for a revision code of 0x03 or more.
+``make handoff-c1`` writes the top's views from C1's routed database under build/handoff/C1/mrt, with C0's constraints and the C0
 partition's timing models, which C1 uses as they are. ``make signoff-c1`` builds them too;
 release 2.2's were built by that call on a clean checkout of commit 6368c1a, the call of
 sign-off runs R42 to R44 (runs/release_2_2.rst).
+
+Stepping D0 is not a drop-in for C0 or C1. Its function is C1's, synthesized into a new top
+over C0's partition, and its die is 15.552 um narrower: 235.872 x 394.848 um (93,134 um2,
+against 251.424 x 394.848 um). The pins keep their names, layers, widths, order and y places,
+but two groups move in x:
+
+.. list-table:: Pins that move on D0
+   :header-rows: 1
+
+   * - Pins
+     - C0 and C1
+     - D0
+   * - North pins (all 251), centred on the spine
+     - centre at x 125.712 um
+     - centre at x 117.936 um, 7.776 um further west
+   * - Egress groups 8 to 15, east edge
+     - x 251.424 um
+     - x 235.872 um
+   * - Egress groups 0 to 7, west edge
+     - x 0
+     - x 0, unchanged
+
+``make GRADE=d0 handoff`` writes the top's views from D0's routed database under
+build/d0/handoff/D0/mrt, with C0's constraints and the C0 partition's timing models; D0's
+abstract is build/d0/handoff/D0/mrt/mrt.lef. ``make signoff-d0`` builds them too, and release
+2.3's were built by that call on a clean checkout of commit 88c741c, the call of sign-off runs
+R46 to R48 (runs/release_2_3.rst). ID reads 0x4D525404 on D0 (revision code 0x04), and
+EMPTY_BITMAP exists where the revision code is 0x03 or more. Software that tests for a
+revision code of exactly 0x03 misses the flag on D0, and must test for 0x03 or more.
 
 The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
 Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
