@@ -826,6 +826,51 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 20,834, 18,446
      - 3,840.6, 2,740.0
+   * - N1, D0's top at 48.384 um with C0's arrangement (runs/d0_layouts.rst)
+     - before 989208f
+     - mrt-d0
+     - global route; stopped on overflow
+     - +34.4 (flow)
+     - 0
+     - +0.4 (10 ps, flow)
+     - 1
+     -
+     - 25,763 (flow, with taps)
+     -
+   * - N2, root queue 1 flipped, forks at root queue 0's pin face
+     - before 989208f
+     - mrt-d0
+     - global route; detailed route refused (pins off the M4 grid)
+     - +26.2 (flow)
+     - 0
+     - +2.1 (10 ps, flow)
+     - 0
+     -
+     - 25,677 (flow, with taps)
+     -
+   * - N3, the flipped RAM on the M4 grid
+     - 989208f
+     - mrt-d0
+     - GDS
+     - +74.9 (flow); flat +74.9
+     - 0
+     - +2.1 (10 ps, flow), flat +2.1
+     - 0
+     - 0
+     - 26,488 (flow, with taps)
+     -
+   * - R45, sign-off of N3 (working build, two calls with ``--only``)
+     - 3d3a2ed
+     - mrt-d0
+     - every group passed but frozen, rebuilt, faults and record (not applicable or left to
+       the release)
+     - +81.5
+     - 0
+     - +18.2, +0.7 (10 ps)
+     -
+     - 0
+     - 20,196
+     - 2,834.7
 
 Records
 -------
@@ -851,3 +896,4 @@ Records
 * ``release_2_1.rst``: the closing runs of release 2.1, stepping C0, and the released DEFs rebuilt beside it.
 * ``c1_layouts.rst``: stepping C1's metal-only change (M1 to M4), its slew fixes and the equivalence runs E1 to E6.
 * ``release_2_2.rst``: the closing runs of release 2.2, stepping C1, and the released DEFs rebuilt beside it.
+* ``d0_layouts.rst``: stepping D0's top at 48.384 um (N1 to N3), the overflow at the middle band, the flipped RAM off the M4 grid, the cuts and the working sign-off R45.
