@@ -122,8 +122,9 @@ Software sees one difference in the registers: ID reads 0x4D525403 (revision cod
 against 0x01 on A0, B0 and C0), and ERROR bit 1 is EMPTY_BITMAP, a sticky flag set by each
 cell dropped for an empty bitmap and cleared by a write of one (doc/interface.rst). Software
 should read ID before it relies on the flag, and test for a revision code of 0x03 or more.
-``make handoff-c1`` writes the top's views from C1's routed database under build/handoff/C1/mrt, with C0's constraints and the C0
-partition's timing models, which C1 uses as they are. ``make signoff-c1`` builds them too;
+``make handoff-c1`` writes the top's views from C1's routed database under
+build/handoff/C1/mrt, with C0's constraints and the C0 partition's timing models, which C1
+uses as they are. ``make signoff-c1`` builds them too;
 release 2.2's were built by that call on a clean checkout of commit 6368c1a, the call of
 sign-off runs R42 to R44 (runs/release_2_2.rst).
 
