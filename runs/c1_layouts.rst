@@ -109,8 +109,8 @@ copy of C1's netlist whose read term skips the read clear (review row 37):
 
 ::
 
-    rtl: Verdict: NOT-EQUIVALENT (exit 1)
-    bridge: Verdict: EQUIVALENT (exit 0)
+    rtl: found different
+    bridge: proved equal
 
 What went unchecked here: the bridge step is a proof between two netlists that differ in one
 flip-flop's clock and data pins. It says nothing about the clock gate's timing, which

@@ -119,7 +119,7 @@ excerpts/own_checks_4.txt)::
     FIGURE scan_chains_failing 0
     FIGURE unknown_output_samples 0
     FIGURE port_buffers top 2312 partition 0 missing 0
-    Verdict: EQUIVALENT
+    proved equal
 
 The first two utilization lines are A0 and B0 of the partition, the hold-buffer lines B0 of
 both levels, and the flat-timing lines A0 at SS and FF, then B0 at FF (the FF lines of A0 and
