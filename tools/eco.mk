@@ -65,7 +65,8 @@ $(eval $(call eco_level,mrt))
 
 # The partition's abstract must come out of the B0 layout exactly as from A0's, since the top keeps it
 mrt_subtree-b0: $(BUILD)/mrt_subtree/eco/final.gds $(BUILD)/mrt_subtree/eco/mrt_subtree_SS.lib \
-	  $(BUILD)/mrt_subtree/eco/mrt_subtree_TT.lib $(BUILD)/mrt_subtree/eco/mrt_subtree_FF.lib $(BUILD)/mrt_subtree/eco/mrt_subtree.lef
+	  $(BUILD)/mrt_subtree/eco/mrt_subtree_TT.lib $(BUILD)/mrt_subtree/eco/mrt_subtree_FF.lib $(BUILD)/mrt_subtree/eco/mrt_subtree.lef \
+	  $(BUILD)/mrt_subtree/pnr/mrt_subtree.lef
 	@cmp -s $(BUILD)/mrt_subtree/eco/mrt_subtree.lef $(BUILD)/mrt_subtree/pnr/mrt_subtree.lef \
 	  || { echo "FAIL the B0 partition's abstract differs from A0's"; exit 1; }
 
