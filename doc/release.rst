@@ -1,3 +1,51 @@
+Release 2.3
+===========
+
+Release 2.3 of Pupuke-MRT is the code of commit 88c741c; later commits add records, documents,
+notes and a missing prerequisite of ``make b0`` only. It adds stepping D0, a new top: C1's function (ERROR bit 1 EMPTY_BITMAP)
+synthesized into ordinary logic, the revision code 0x04 in ID (0x4D525404), and a spine 15.552 um
+narrower than C0's, so that the die is 235.872 x 394.848 um (93,134 um2, 6.2% less). The partition
+is C0's, unchanged. D0's RTL is the frozen RTL with C1's patch and ``eco/d0_rtl.patch``, and its
+testbench and reference model are C1's patched copies with ``eco/d0_bench.patch``, which changes
+only the expected ID. The figures come from one ``make signoff-d0`` on a clean checkout of commit
+88c741c: runs R46 to R48 (runs/release_2_3.rst).
+
+What is signed off
+------------------
+
+* D0 of the top: SIGNOFF PASS on signoff/mrt-d0.toml (R47, its levels check reading the
+  partition's C0 run R46), and the release check passes (R48). Its goal on die_area_um2 is
+  95,010 um2. It has no [frozen] table, since its outline is new.
+* The equivalence proof of D0's synthesized and routed netlists against D0's RTL, one job each.
+* C1 as in release 2.2, C0 as in release 2.1, the speed grade 1250 as in release 2.0, and the
+  1.06 GHz A0 and B0 as in release 1.2. Their DEFs, rebuilt in the same checkout, equal release
+  2.2's byte for byte. B0 of the top stays open on sign-off's frozen check (a tool row in
+  signoff/pending, with ``make check-eco-mrt`` standing in).
+
+What is new
+-----------
+
+* The specification gives D0's ID and says that EMPTY_BITMAP exists where the revision code is
+  0x03 or more. The integration notes say that D0 is not a drop-in for C0 or C1, give its
+  outline and the pins that move, and tell software to test for a revision code of 0x03 or more.
+* ``make GRADE=d0`` builds D0's top in build/d0 over C0's partition, ``make GRADE=d0 checks-d0``
+  runs the project's checks on it, ``make GRADE=d0 handoff`` writes its views, and ``make
+  signoff-d0`` does all of it from a clean checkout.
+* The top's floorplan places its queue RAMs from an arrangement in the settings. A RAM whose
+  reader stands north of it is flipped, and moved onto the M4 grid. A level may put the shared
+  write data's fork at the northern pin face. A0, B0, the grade 1250, C0 and C1 keep their
+  places and DEFs.
+* The floorplan check reads a stepping's settings and holds the spine's width, its RAMs' order,
+  sides and orientation, the north pins' centre and the column supply, with two planted faults
+  that fail it. ``scripts/spine_figures.tcl`` measures die area, spine width, the spine's
+  standard-cell utilization and wire length, and ``scripts/spine_cuts.py`` reads wires against
+  tracks at the middle band's edges.
+
+D0 spends 20.3 ps of C0's setup slack (+81.5 ps against +101.8 ps at SS) and 1.5 ps of its hold
+at FF (+0.7 ps against +2.2 ps), the latter at the ingress queue's write-data pins, whose clock
+lands 20 ps after its goal (plan, section "Stepping D0"). The SRAM's timing view is still typical
+only, so figures on SRAM paths, power and IR drop remain estimates.
+
 Release 2.2
 ===========
 

@@ -871,6 +871,17 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 20,196
      - 2,834.7
+   * - R46 to R48, release 2.3: clean call of make signoff-d0
+     - 88c741c
+     - mrt_subtree-c0, mrt-d0, then mrt-d0 with ``--release``
+     - PASS, PASS, PASS
+     - +105.5, +81.5, +81.5
+     - 0
+     - +3.4, +0.7, +0.7 (10 ps)
+     -
+     - 0
+     - 20,834, 20,196
+     - 3,840.6, 2,834.7
 
 Records
 -------
@@ -897,3 +908,4 @@ Records
 * ``c1_layouts.rst``: stepping C1's metal-only change (M1 to M4), its slew fixes and the equivalence runs E1 to E6.
 * ``release_2_2.rst``: the closing runs of release 2.2, stepping C1, and the released DEFs rebuilt beside it.
 * ``d0_layouts.rst``: stepping D0's top at 48.384 um (N1 to N3), the overflow at the middle band, the flipped RAM off the M4 grid, the cuts and the working sign-off R45.
+* ``release_2_3.rst``: the closing runs of release 2.3, stepping D0, and the released DEFs rebuilt beside it.

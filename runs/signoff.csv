@@ -79,6 +79,22 @@ mrt-c1,setup_slack_ns,0.101757
 mrt-c1,synth_cells,10326
 mrt-c1,timed_endpoints,19387
 mrt-c1,wire_length_um,203810
+mrt-d0,bench_cycles_per_cell,4
+mrt-d0,bench_egress_cycles_per_flit,1
+mrt-d0,bench_latency_cycles,22
+mrt-d0,cell_area_um2,2834.67
+mrt-d0,core_area_um2,93044.4
+mrt-d0,die_area_um2,93133.6
+mrt-d0,excepted_endpoints,348
+mrt-d0,exceptions,10
+mrt-d0,hold_slack_ns,0.000711
+mrt-d0,max_delays_ns,0.943
+mrt-d0,period_ns,0.943
+mrt-d0,power_mw,220.096
+mrt-d0,setup_slack_ns,0.081456
+mrt-d0,synth_cells,10452
+mrt-d0,timed_endpoints,19391
+mrt-d0,wire_length_um,222719
 mrt_subtree,bench_cycles_per_cell,4
 mrt_subtree,bench_egress_cycles_per_flit,1
 mrt_subtree,bench_latency_cycles,22
