@@ -25,7 +25,7 @@ HANDOFF_GDS_$(GRADE)_mrt_subtree := $(BUILD)/mrt_subtree/final.gds
 HANDOFF_GDS_$(GRADE)_mrt := $(BUILD)/mrt/final.gds
 HANDOFF_SDC_$(GRADE) := $(SDC_GRADE)
 HANDOFF_BLOCK_$(GRADE) := $(BUILD)/mrt_subtree/pnr
-HANDOFF_REVISIONS := $(if $(filter d0,$(GRADE)),,$(if $(GRADE),$(GRADE),A0 B0))
+HANDOFF_REVISIONS := $(if $(filter d0 e0,$(GRADE)),,$(if $(GRADE),$(GRADE),A0 B0))
 
 # Views of revision R at level L: $(call handoff_level,R,L)
 define handoff_level
@@ -77,4 +77,17 @@ HANDOFF_SDC_D0 := .c0
 HANDOFF_BLOCK_D0 := build/c0/mrt_subtree/pnr
 $(eval $(call handoff_level,D0,mrt))
 HANDOFF_TARGETS := $(HANDOFF_DIR)/D0/mrt/done
+endif
+
+# Stepping E0: both levels, the top over E0's partition views, with C0's constraints
+ifeq ($(GRADE),e0)
+HANDOFF_DB_E0_mrt_subtree := $(BUILD)/mrt_subtree/pnr/8_finish.odb
+HANDOFF_DB_E0_mrt := $(BUILD)/mrt/pnr/8_finish.odb
+HANDOFF_GDS_E0_mrt_subtree := $(BUILD)/mrt_subtree/final.gds
+HANDOFF_GDS_E0_mrt := $(BUILD)/mrt/final.gds
+HANDOFF_SDC_E0 := .c0
+HANDOFF_BLOCK_E0 := $(BUILD)/mrt_subtree/pnr
+$(eval $(call handoff_level,E0,mrt_subtree))
+$(eval $(call handoff_level,E0,mrt))
+HANDOFF_TARGETS := $(HANDOFF_DIR)/E0/mrt_subtree/done $(HANDOFF_DIR)/E0/mrt/done
 endif

@@ -12,7 +12,7 @@ SCAN_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/pnr/8_finish.v
 SCAN_NETLISTS_mrt = $(BUILD)/mrt/pnr/8_finish.v $(BUILD)/mrt_subtree/pnr/8_finish.v
 SYNTH_NETLISTS_mrt_subtree = $(BUILD)/mrt_subtree/synth/synth.v
 SYNTH_NETLISTS_mrt = $(BUILD)/mrt/synth/synth.v $(BUILD)/mrt_subtree/synth/synth.v
-RTL_FILES_mrt_subtree = $(shell jq -r '.files[]' designs/mrt_subtree.json)
+RTL_FILES_mrt_subtree = $(shell jq -r '.files[]' $(synth_design_mrt_subtree))
 RTL_FILES_mrt = $(shell jq -r '.files[]' $(synth_design_mrt))
 
 $(CELL_MODELS): scripts/cell_models.py

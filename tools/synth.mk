@@ -11,7 +11,7 @@ SYNTH_LIBERTY = $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # Sources of each level, from its design file; the SRAM model stays out, since the SRAM is a library cell.
 # A stepping with RTL of its own names its design file before this include.
 synth_design_mrt ?= design.json
-synth_design_mrt_subtree = designs/mrt_subtree.json
+synth_design_mrt_subtree ?= designs/mrt_subtree.json
 synth_files = $(filter-out models/%,$(if $(wildcard $(synth_design_$1)),$(shell jq -r '.files[]' $(synth_design_$1))))
 
 # The top sees the partition as a black box
