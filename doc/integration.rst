@@ -51,8 +51,9 @@ VDD and VSS are one domain at 0.7 V (0.63 V at SS). The top's mesh is 1.6 um str
 M8 and M9 at a 21.6 um pitch, and the supply pins are the 12 M9 straps of each net. The
 chip's bumps must feed them along their length. The static drop budget is 1.5% for the
 top, fed at its M9 straps, and 0.5% inside each partition. At the typical corner the
-workload run draws about 220 mW, of which each partition takes about 49 mW and each SRAM
-3 mW by the specification (the SRAM model has no power).
+workload run draws about 220 mW, of which each partition takes about 49 mW. Each SRAM
+counts with the power of its model's Liberty and, on top of that, the 3 mW that the
+specification sets for it and sign-off adds.
 
 Hand-off views
 --------------
@@ -157,8 +158,11 @@ R46 to R48 (runs/release_2_3.rst). ID reads 0x4D525404 on D0 (revision code 0x04
 EMPTY_BITMAP exists where the revision code is 0x03 or more. Software that tests for a
 revision code of exactly 0x03 misses the flag on D0, and must test for 0x03 or more.
 
-The SRAM (fakeram7_64x256) has a typical timing view only, with no power and no layout.
-Every figure on a path that starts or ends at an SRAM is an estimate, and the flow and
-sign-off give such paths 10% of derate in place of 5%. The leaf also relies on the SRAM
-holding its read data across write cycles, as the project's model does. A real memory's
-datasheet must confirm both before tape-out.
+The SRAM (fakeram7_64x256) has a typical timing view only and no layout. Every figure on a
+path that starts or ends at an SRAM is an estimate, and the flow and sign-off give such paths
+10% of derate in place of 5%. The model's Liberty does carry power: 1.345 pJ of internal power
+on each clock edge, charged whether or not the chip enable is asserted, 0.013 pJ on each edge
+of its other inputs, and 128.9 uW of leakage. Sign-off adds the specification's 3 mW for each
+SRAM instance to that, so power and IR drop are estimates too. The leaf also relies on the
+SRAM holding its read data across write cycles, as the project's model does. A real memory's
+datasheet must confirm its timing and that behaviour, and give its power, before tape-out.

@@ -152,7 +152,15 @@ What went unchecked
 
   No rule outside that list was broken. The top's whole GDS was not run, nor the kit's
   front-end rules on any layout.
-* The SRAM has a typical timing view only and no power model, so SRAM paths, power and IR
-  drop are estimates, as in every release.
+* The SRAM has a typical timing view only and no layout, so SRAM paths are estimates, as in
+  every release. Power and IR drop are estimates too, since the SRAM's share of them is the
+  model's Liberty power and the specification's 3 mW for each SRAM.
+
+  Correction, release 2.4: this item said that the SRAM had no power model, which was
+  wrong. Its Liberty has internal power on the clock pin (1.345 pJ on each edge, with or
+  without chip enable), 0.013 pJ on its other inputs and 128.9 uW of leakage, and sign-off
+  adds power.macro_mw, 3 mW for each SRAM instance, on top. The power note of R35 to R38
+  says as much ("the power of fakeram7_64x256 is only what Liberty and power.macro_mw
+  state"). The runs' figures are unchanged.
 * Reach is measured to cell centres along Manhattan paths and the top's crossings; no
   route was drawn for any spare other than the trial's.
