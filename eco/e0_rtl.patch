@@ -1,6 +1,6 @@
-Stepping E0: revision code 0x05 in ID, and a clock gate ahead of each queue RAM, over C1's and D0's
-patches. Applied by make (patch -p1) to a copy of the frozen RTL after eco/d0_rtl.patch; rtl/ stays
-as released.
+Stepping E0: revision code 0x05 in ID, a clock gate ahead of each queue RAM, and the partition's
+input flit register loaded only with a flit, over C1's and D0's patches. Applied by make (patch -p1)
+to a copy of the frozen RTL after eco/d0_rtl.patch; rtl/ stays as released.
 
 --- a/rtl/mrt_pkg.sv
 +++ b/rtl/mrt_pkg.sv
@@ -44,3 +44,31 @@ as released.
      .chip_enable  (write_enable | read_enable),
      .write_enable (write_enable),
      .address      (address),
+--- a/rtl/mrt_subtree.sv
++++ b/rtl/mrt_subtree.sv
+@@ -29,6 +29,7 @@
+   logic                  grant_enable;
+   logic                  flit_valid;
+   logic [FLIT_WIDTH-1:0] flit_data;
++  logic                  flit_data_clk;
+   logic [3:0]            egress_credit;
+   logic                  flit_is_second;
+   logic                  first_flit_clk;
+@@ -96,7 +97,16 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The flit register loads only with a flit. Every reader qualifies it with flit_valid, which
++  // follows up_valid by the same cycle, so it holds the last flit between flits.
++  mrt_clock_gate u_flit_data_gate (
++    .clk       (clk),
++    .enable    (up_valid),
++    .scan_en   (scan_en),
++    .gated_clk (flit_data_clk)
++  );
++
++  always_ff @(posedge flit_data_clk) begin
+     flit_data <= up_data;
+   end
+ 
