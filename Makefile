@@ -38,6 +38,24 @@ FLAT_BLOCK_SPEF := build/c0/mrt_subtree/pnr/8_finish.spef
 RESET_CHECK_ARGS := +id=4D525404
 endif
 
+# Stepping E0 (make GRADE=e0 ...) recovers power at both levels: the frozen RTL with C1's, D0's and
+# E0's patches applied to copies in build/e0/src, a new partition in C0's outline and a top on D0's
+# floorplan over four E0 partitions, both with C0's constraints and settings of their own over C0's
+# and D0's.
+E0 := build/e0
+ifeq ($(GRADE),e0)
+SDC_GRADE := .c0
+synth_design_mrt := designs/mrt-e0.json
+synth_design_mrt_subtree := designs/mrt_subtree-e0.json
+PNR_PLACE_INPUTS_mrt_subtree := flow/spares.tcl flow/spares-mrt_subtree.tcl
+PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl
+FLAT_NETLISTS := $(E0)/mrt/pnr/8_finish.v $(E0)/mrt_subtree/pnr/8_finish.v
+FLAT_BLOCK_SPEF := $(E0)/mrt_subtree/pnr/8_finish.spef
+RESET_CHECK_ARGS := +id=4D525405
+RELEASED_DEF_mrt_subtree := build/c0/mrt_subtree/pnr/8_finish.def
+RELEASED_DEF_mrt := build/d0/mrt/pnr/8_finish.def
+endif
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -85,6 +103,8 @@ help:
 	@echo "make signoff-c1  stepping C1 from a clean checkout: A0's and C0's layouts, C1, then sign-off"
 	@echo "make signoff-d0  stepping D0 from a clean checkout: C0's partition, D0's top, then sign-off"
 	@echo "make GRADE=d0 TARGET  any layout or check target on stepping D0's top"
+	@echo "make signoff-e0  stepping E0 from a clean checkout: both levels, sign-off, checks and views"
+	@echo "make GRADE=e0 TARGET  any layout or check target on stepping E0"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -276,6 +296,58 @@ signoff-record-mrt-d0: signoff-record-mrt_subtree-c0
 
 signoff-release-mrt-d0: signoff-record-mrt-d0
 	$(call signoff_run,mrt-d0,--release,$(SIGNOFF_OUT)/release/mrt-d0)
+endif
+
+# Stepping E0: RTL, testbench and reference model as copies of the frozen ones with C1's, D0's and
+# E0's patches applied
+E0_PATCHES := $(D0_PATCHES) eco/e0_rtl.patch eco/e0_bench.patch
+
+.PHONY: e0-sources
+e0-sources: $(E0)/src/patched.stamp
+
+$(E0)/src/patched.stamp: $(E0_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(E0)/src
+	mkdir -p $(E0)/src
+	cp -r rtl tb $(E0)/src/
+	$(foreach patch,$(E0_PATCHES),patch -d $(E0)/src -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+$(E0)/src/rtl/%.sv $(E0)/src/tb/%.sv: $(E0)/src/patched.stamp ;
+
+# E0's settings are read over C0's partition settings and D0's top settings
+$(E0)/mrt_subtree/pnr/1_floorplan.odb: flow/mrt_subtree-c0.tcl
+$(E0)/mrt/pnr/1_floorplan.odb: flow/mrt-d0.tcl
+
+# Sign-off of stepping E0 from a clean checkout: C0's partition and D0's top, which E0's frozen tables
+# and footprint checks compare with, then E0's partition with its views and parasitics and E0's top,
+# the record and release runs of both levels, E0's own checks and its hand-off views
+.PHONY: signoff-e0 checks-e0-levels handoff-e0
+signoff-e0:
+	$(MAKE) GRADE=c0 mrt_subtree-gds
+	$(MAKE) GRADE=d0 mrt-gds
+	$(MAKE) GRADE=e0 mrt_subtree-gds mrt_subtree-views mrt_subtree-spef mrt-gds mrt-spef
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-release-mrt_subtree-e0 signoff-release-mrt-e0 checks-e0-levels handoff-e0
+	$(MAKE) -k GRADE=e0 check-power-shares check-power-cases
+
+checks-e0-levels:
+	$(MAKE) GRADE=e0 checks-e0
+
+handoff-e0:
+	$(MAKE) GRADE=e0 handoff
+
+ifeq ($(GRADE),)
+.PHONY: signoff-record-mrt_subtree-e0 signoff-release-mrt_subtree-e0 signoff-record-mrt-e0 signoff-release-mrt-e0
+signoff-record-mrt_subtree-e0:
+	$(call signoff_run,mrt_subtree-e0,--record,$(SIGNOFF_OUT)/mrt_subtree-e0)
+
+signoff-release-mrt_subtree-e0: signoff-record-mrt_subtree-e0
+	$(call signoff_run,mrt_subtree-e0,--release,$(SIGNOFF_OUT)/release/mrt_subtree-e0)
+
+signoff-record-mrt-e0: signoff-record-mrt_subtree-e0
+	$(call signoff_run,mrt-e0,--record,$(SIGNOFF_OUT)/mrt-e0)
+
+signoff-release-mrt-e0: signoff-record-mrt-e0
+	$(call signoff_run,mrt-e0,--release,$(SIGNOFF_OUT)/release/mrt-e0)
 endif
 
 # Placement picture of C1, with the spares that the change used drawn apart

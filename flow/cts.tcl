@@ -10,9 +10,22 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ram_clock_nets {}
+if {![info exists ram_clock_gate]} {
+  set ram_clock_gate 0
+}
+set ram_clock_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $queue_ram} {
     set clock_pin [$inst findITerm clk]
+    if {$ram_clock_gate} {
+      # The RAM's own clock gate leaves the tree builder in its place
+      set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+      }
+      set clock_pin [$gate findITerm CLK]
+      dict set ram_clock_gates $inst $gate
+    }
     dict set ram_clock_nets $inst [$clock_pin getNet]
     $clock_pin disconnect
   }
@@ -96,7 +109,96 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
 }
 set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set goal [expr {$register_arrival - $ram_clock_advance}]
+
+# A RAM behind a clock gate: the gate stands beside the RAM's clock pin and is tapped from the tree
+# like the RAM clock buffer. Near a RAM the tree may hold no net whose arrival is the goal less a
+# fixed cell delay, which left D0's ingress queue 20 ps late, so each RAM tries the nearest taps with
+# each gate size by measured arrival at its pin and keeps the closest.
+proc ram_pin_arrival {inst} {
+  estimate_parasitics -placement
+  return [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+}
+
+# Tree nets near a pin, cheapest first by the cost that tree_net_near takes
+proc tree_nets_near {root pin target count} {
+  global ram_clock_wire_cost dbu
+  set ranked {}
+  foreach net [clock_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {double(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / $dbu}]
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    lappend ranked [list [expr {abs($arrival - $target) + $ram_clock_wire_cost * $distance}] $net]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc tap_gate {inst gate root target} {
+  global goal ram_clock_gate_cells ram_clock_tolerance
+  set clock_pin [$gate findITerm CLK]
+  set best {}
+  set best_error 1e30
+  foreach net [tree_nets_near $root [[$inst findITerm clk] getBBox] $target 3] {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    foreach cell $ram_clock_gate_cells {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
+      set error [expr {[ram_pin_arrival $inst] - $goal}]
+      if {abs($error) < abs($best_error)} {
+        set best_error $error
+        set best [list $net $cell]
+      }
+      if {abs($best_error) <= $ram_clock_tolerance} {
+        break
+      }
+    }
+    if {abs($best_error) <= $ram_clock_tolerance} {
+      break
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  $gate swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+
+if {$ram_clock_gate} {
+  dict for {inst gate} $ram_clock_gates {
+    set pin [[$inst findITerm clk] getBBox]
+    set ram_box [$inst getBBox]
+    set side [expr {[$pin xCenter] > [$ram_box xCenter] ? 1 : -1}]
+    set inward [expr {[$pin yCenter] > [$ram_box yCenter] ? -1.0 : 1.0}]
+    set x [expr {double([$pin xCenter]) / $dbu + $side * ($macro_pin_halo + 0.5)}]
+    set y [expr {double([$pin yCenter]) / $dbu + $inward}]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [dict get $ram_clock_nets $inst]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {inst gate} $ram_clock_gates {
+    tap_gate $inst $gate [dict get $ram_clock_nets $inst] [expr {$goal - $ram_clock_gate_delay}]
+  }
+  detailed_placement
+  for {set round 0} {$round < 3} {incr round} {
+    dict for {inst gate} $ram_clock_gates {
+      set error [expr {[ram_pin_arrival $inst] - $goal}]
+      if {abs($error) > $ram_clock_tolerance} {
+        set start [get_property [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] arrival_max_rise]
+        tap_gate $inst $gate [dict get $ram_clock_nets $inst] [expr {$start - $error}]
+      }
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
 set buffers {}
+if {$ram_clock_gate} {
+  set ram_clock_nets {}
+}
 dict for {inst root} $ram_clock_nets {
   set pin [[$inst findITerm clk] getBBox]
   [$inst findITerm clk] connect [tree_net_near $root $pin [expr {$goal - $ram_clock_buffer_delay}]]
@@ -129,6 +231,10 @@ set report [open $results/reports/5_cts.ram_clocks.rpt w]
 puts $report "register_mean_arrival_ss [format %.1f $register_arrival] goal [format %.1f $goal]"
 dict for {inst root} $ram_clock_nets {
   puts $report "[$inst getName] arrival_ss [format %.1f [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]"
+}
+dict for {inst gate} $ram_clock_gates {
+  puts $report "[$inst getName] arrival_ss [format %.1f [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]\
+    gate [$gate getName] [[$gate getMaster] getName] on [[[$gate findITerm CLK] getNet] getName]"
 }
 close $report
 

@@ -10,6 +10,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $results/reports/6_congestion.rpt
 
+# A level may take out the setup repair's buffers from before the tree, which timed against estimated
+# wires, and let the repair below put back those that the routed estimate still needs
+if {[info exists remove_setup_buffers] && $remove_setup_buffers} {
+  set names [lmap cell [get_cells -quiet rebuffer*] {get_full_name $cell}]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_static_nets

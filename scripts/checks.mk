@@ -270,8 +270,8 @@ check-c0-bars:
 
 # A new base against the released A0 layout of its level: macro places, pins and the supply grid.
 # Its case must fail on a moved macro.
-RELEASED_DEF_mrt_subtree := build/mrt_subtree/pnr/8_finish.def
-RELEASED_DEF_mrt := build/mrt/pnr/8_finish.def
+RELEASED_DEF_mrt_subtree ?= build/mrt_subtree/pnr/8_finish.def
+RELEASED_DEF_mrt ?= build/mrt/pnr/8_finish.def
 
 .PHONY: check-footprint-mrt_subtree check-footprint-mrt check-footprint-cases
 check-footprint-mrt_subtree check-footprint-mrt: check-footprint-%:
@@ -448,3 +448,72 @@ check-spine-cuts: $(BUILD)/mrt/pnr/6_groute.odb
 # The routed netlist, with scan and spares, against the RTL
 eq-d0-route: $(BUILD)/mrt/pnr/8_finish.odb
 	$(MAKE) eq-mrt EQ_NETLIST=$(BUILD)/mrt/pnr/8_finish.v EQ_DIR=$(BUILD)/eq/mrt_route
+
+# Stepping E0 on both levels (make GRADE=e0 ...): B0's bars in C0's constraints, the footprint of the
+# partition against C0's and of the top against D0's, the floorplan check on D0's spine, spare cells
+# and their faulty copies, scan shift, the four-state reset on E0's RTL and netlists, SLVT share,
+# utilization, channels, hold and port buffers, flat timing, and equivalence of both levels' routed
+# netlists with E0's RTL. The power shares need both sign-off runs and are checked after them.
+.PHONY: checks-e0 eq-e0-route-mrt_subtree eq-e0-route-mrt
+checks-e0: check-c0-bars check-footprint-cases check-footprint-mrt_subtree check-footprint-mrt \
+	check-floorplan-mrt_subtree check-floorplan-mrt check-floorplan-cases check-spares-mrt_subtree check-spares-mrt check-spare-cases \
+	check-scan-mrt_subtree check-scan-mrt check-reset-mrt_subtree check-reset-mrt check-slvt-mrt_subtree \
+	check-slvt-mrt check-utilization check-channels check-hold-grade-mrt_subtree check-hold-grade-mrt \
+	check-flat-timing check-port-buffers eq-mrt_subtree eq-mrt eq-e0-route-mrt_subtree eq-e0-route-mrt
+
+eq-e0-route-mrt_subtree: $(BUILD)/mrt_subtree/pnr/8_finish.odb
+	$(MAKE) eq-mrt_subtree EQ_NETLIST=$(BUILD)/mrt_subtree/pnr/8_finish.v EQ_DIR=$(BUILD)/eq/mrt_subtree_route
+
+eq-e0-route-mrt: $(BUILD)/mrt/pnr/8_finish.odb
+	$(MAKE) eq-mrt EQ_NETLIST=$(BUILD)/mrt/pnr/8_finish.v EQ_DIR=$(BUILD)/eq/mrt_route
+
+# E0's power against C0's partition (R46) and D0's top (R47), whose figures runs/e0/reference_power.json
+# keeps: both levels' breakdowns, which must agree with their reports, then the top's own share and
+# the standard cells' saving at each level. The planted copies of E0's two runs must each fail on the
+# words named, and the copy that meets every target must pass.
+POWER_REFERENCE := runs/e0/reference_power.json
+POWER_RUN_mrt_subtree := $(SIGNOFF_OUT)/mrt_subtree-e0
+POWER_RUN_mrt := $(SIGNOFF_OUT)/mrt-e0
+POWER_CASES := own_share:shares:share cell_saving:shares:standard-cell truncated:breakdown:unparsed \
+	group_mismatch:breakdown:clock_power_mw missing_figure:shares:missing
+
+.PHONY: check-power-shares check-power-cases
+check-power-shares:
+	@mkdir -p $(CHECKS)/power
+	@status=0; for level in mrt_subtree mrt; do \
+	  python3 scripts/power_breakdown.py breakdown $(POWER_RUN_$$level) --netlist $(BUILD)/$$level/pnr/8_finish.v \
+	    --text $(CHECKS)/power/$$level.txt --csv $(CHECKS)/power/$$level.csv > $(CHECKS)/power/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/power/$$level.log; \
+	done; \
+	python3 scripts/power_breakdown.py shares --partition $(POWER_RUN_mrt_subtree) --top $(POWER_RUN_mrt) \
+	  --reference $(POWER_REFERENCE) | tee $(CHECKS)/power/shares.txt; \
+	test $${PIPESTATUS[0]} = 0 && exit $$status
+
+check-power-cases:
+	@rm -rf $(CHECKS)/power_cases && mkdir -p $(CHECKS)/power_cases
+	@python3 tests/cases/plant_power_report.py --partition $(POWER_RUN_mrt_subtree) --top $(POWER_RUN_mrt) \
+	  --reference $(POWER_REFERENCE) $(CHECKS)/power_cases > $(CHECKS)/power_cases/plant.log 2>&1 \
+	  || { echo "FAIL no reports planted"; cat $(CHECKS)/power_cases/plant.log; exit 1; }
+	@status=0; run=$(CHECKS)/power_cases/targets_met/signoff; \
+	if python3 scripts/power_breakdown.py shares --partition $$run/mrt_subtree-targets_met --top $$run/mrt-targets_met \
+	    --reference $(POWER_REFERENCE) > $(CHECKS)/power_cases/targets_met.log 2>&1; then \
+	  echo "PASS targets_met passes"; \
+	else \
+	  echo "FAIL targets_met fails"; grep '^FAIL' $(CHECKS)/power_cases/targets_met.log | head -n 3; status=1; \
+	fi; \
+	for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; mode=$${rest%%:*}; words=$${rest#*:}; \
+	  run=$(CHECKS)/power_cases/$$name/signoff; log=$(CHECKS)/power_cases/$$name.log; \
+	  if [ $$mode = shares ]; then \
+	    set -- shares --partition $$run/mrt_subtree-$$name --top $$run/mrt-$$name --reference $(POWER_REFERENCE); \
+	  else \
+	    set -- breakdown $$run/mrt_subtree-$$name --netlist $(BUILD)/mrt_subtree/pnr/8_finish.v; \
+	  fi; \
+	  if python3 scripts/power_breakdown.py "$$@" > $$log 2>&1; then \
+	    echo "FAIL $$name passes"; status=1; \
+	  elif grep -q "^FAIL.*$$words" $$log; then \
+	    echo "PASS $$name fails: $$(grep -m 1 "^FAIL.*$$words" $$log)"; \
+	  else \
+	    echo "FAIL $$name does not fail on '$$words'"; grep '^FAIL' $$log | head -n 3; status=1; \
+	  fi; \
+	done; exit $$status

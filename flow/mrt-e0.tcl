@@ -1,0 +1,10 @@
+# Top settings of stepping E0, read over flow/mrt.tcl. The derivation of each is in the plan's
+# section on E0.
+source $flow_dir/mrt-d0.tcl
+
+# Clock tree
+set ram_clock_gate 1
+set ram_clock_gate_delay 40
+set ram_clock_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set ram_clock_tolerance 8
+set remove_setup_buffers 1
