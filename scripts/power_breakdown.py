@@ -2,6 +2,7 @@
 # Power of a sign-off run by SRAM, group, kind and unit, and stepping E0's power shares
 import argparse
 import csv
+import types
 import gzip
 import json
 import pathlib
@@ -741,12 +742,56 @@ def breakdown(arguments):
     return 1 if failed else 0
 
 
+# The figures of a level that the shares check compares with, kept in a file of their own
+REFERENCE_FIELDS = ("name", "figures", "partitions", "partition_counted", "own_share", "sram_adders",
+                    "sram_liberty", "standard", "by_group")
+
+
+def reference_record(level):
+    record = {field: getattr(level, field) for field in REFERENCE_FIELDS}
+    record["partitions"] = [row["name"] for row in level.partitions]
+    record["figures"] = {key: value for key, value in level.figures.items() if key.endswith("_mw")}
+    return record
+
+
+def read_reference(path, key):
+    data = json.loads(need(pathlib.Path(path)).read_text())
+    if key not in data:
+        raise Failure(f"{path}: no {key} level")
+    record = data[key]
+    missing = [field for field in REFERENCE_FIELDS if field not in record]
+    if missing:
+        raise Failure(f"{path}: {key} lacks {', '.join(missing)}")
+    return types.SimpleNamespace(**record)
+
+
+def reference(arguments):
+    partition = Level(pathlib.Path(arguments.partition), arguments.partition_limits)
+    top = Level(pathlib.Path(arguments.top), arguments.top_limits, arguments.partition)
+    failed = [line for level in (partition, top) for line in checks_lines(level) if line.startswith("FAIL")]
+    if failed:
+        print("\n".join(failed))
+        return 1
+    data = {"generated_by": f"scripts/power_breakdown.py reference from the sign-off runs {partition.name} "
+                            f"and {top.name}",
+            "partition": reference_record(partition), "top": reference_record(top)}
+    pathlib.Path(arguments.out).write_text(json.dumps(data, indent=1, sort_keys=True) + "\n")
+    print(f"PASS reference figures of {partition.name} and {top.name} written to {arguments.out}")
+    return 0
+
+
 def shares(arguments):
     partition = Level(pathlib.Path(arguments.partition), arguments.partition_limits)
     top = Level(pathlib.Path(arguments.top), arguments.top_limits, arguments.partition)
-    reference_partition = Level(pathlib.Path(arguments.reference_partition), arguments.partition_limits)
-    reference_top = Level(pathlib.Path(arguments.reference_top), arguments.top_limits,
-                          arguments.reference_partition)
+    if arguments.reference:
+        reference_partition = read_reference(arguments.reference, "partition")
+        reference_top = read_reference(arguments.reference, "top")
+    elif arguments.reference_partition and arguments.reference_top:
+        reference_partition = Level(pathlib.Path(arguments.reference_partition), arguments.partition_limits)
+        reference_top = Level(pathlib.Path(arguments.reference_top), arguments.top_limits,
+                              arguments.reference_partition)
+    else:
+        raise Failure("shares needs --reference, or --reference-partition and --reference-top")
     for level in (partition, reference_partition):
         if level.partitions:
             raise Failure(f"{level.name} holds partitions, so it is not a partition's run")
@@ -755,7 +800,8 @@ def shares(arguments):
             raise Failure(f"{level.name} holds no partitions, so it is not a top's run")
     results = []
     for level in (partition, top, reference_partition, reference_top):
-        results += [line for line in checks_lines(level) if line.startswith("FAIL")]
+        if isinstance(level, Level):
+            results += [line for line in checks_lines(level) if line.startswith("FAIL")]
 
     def block(level, reference, title):
         lines = [[title, level.name, f"{reference.name} (reference)", "change"]]
@@ -809,13 +855,21 @@ def main():
     two = modes.add_parser("shares")
     two.add_argument("--partition", required=True)
     two.add_argument("--top", required=True)
-    two.add_argument("--reference-partition", required=True)
-    two.add_argument("--reference-top", required=True)
+    two.add_argument("--reference", help="reference figures written by the reference mode")
+    two.add_argument("--reference-partition")
+    two.add_argument("--reference-top")
     two.add_argument("--partition-limits")
     two.add_argument("--top-limits")
+    three = modes.add_parser("reference")
+    three.add_argument("--partition", required=True)
+    three.add_argument("--top", required=True)
+    three.add_argument("--out", required=True)
+    three.add_argument("--partition-limits")
+    three.add_argument("--top-limits")
     arguments = parser.parse_args()
     try:
-        return breakdown(arguments) if arguments.mode == "breakdown" else shares(arguments)
+        mode = {"breakdown": breakdown, "shares": shares, "reference": reference}[arguments.mode]
+        return mode(arguments)
     except (Failure, OSError) as failure:
         print(f"FAIL {failure}")
         return 1

@@ -8,6 +8,9 @@ import re
 import shutil
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+import power_breakdown
+
 SRAM = "fakeram7_64x256"
 PARTITION = "mrt_subtree"
 PARTITIONS = 4
@@ -15,12 +18,12 @@ GROUP_FIGURES = {"clock": "clock_power_mw", "sequential": "sequential_power_mw",
                  "combinational": "combinational_power_mw"}
 KIND_FIGURES = ["internal_power_mw", "switching_power_mw", "leakage_power_mw"]
 
-# Scale of standard-cell power in each level, and of the SRAMs' internal power, per case. The
-# first case meets every target, so that the check is seen to pass as well.
+# Standard-cell power of each level as a fraction of the reference's, and the top's own share in mW,
+# per case. The first case meets every target, so that the check is seen to pass as well.
 CASES = {
-    "targets_met": {"partition_cells": 0.85, "top_cells": 0.85, "top_srams": 0.9},
-    "own_share": {"partition_cells": 0.85, "top_cells": 0.85, "top_srams": 1.0},
-    "cell_saving": {"partition_cells": 0.95, "top_cells": 0.85, "top_srams": 0.9},
+    "targets_met": {"partition_cells": 0.85, "top_cells": 0.85, "own_share": 22.0},
+    "own_share": {"partition_cells": 0.85, "top_cells": 0.85, "own_share": 23.2},
+    "cell_saving": {"partition_cells": 0.95, "top_cells": 0.85, "own_share": 22.0},
     "truncated": {},
     "group_mismatch": {},
     "missing_figure": {},
@@ -96,7 +99,7 @@ def apply(report, change, name):
     return report
 
 
-def plant(case, settings, partition, top, out):
+def plant(case, settings, partition, top, out, reference):
     folder = out / case / "signoff"
     partition_name = f"{PARTITION}-{case}"
     top_name = f"mrt-{case}"
@@ -104,9 +107,20 @@ def plant(case, settings, partition, top, out):
     top_report = json.loads((top / "report.json").read_text())
 
     if settings:
-        rows, change = scaled_rows(partition, settings["partition_cells"], 1.0)
+        # Scales that bring each level's standard cells to the case's fraction of the reference and the
+        # top's own share to the case's figure, the rest of that share taken up by its SRAMs' internal power
+        source_partition = power_breakdown.Level(partition)
+        source_top = power_breakdown.Level(top, partition_run=partition)
+        cells = settings["partition_cells"] * reference["partition"]["standard"] / source_partition.standard
+        top_cells = settings["top_cells"] * reference["top"]["standard"] / source_top.standard
+        sram_internal = sum(row["internal"] for row in source_top.srams)
+        rest = source_top.own_share - source_top.standard - sram_internal
+        srams = (settings["own_share"] - top_cells * source_top.standard - rest) / sram_internal
+        if srams <= 0:
+            sys.exit(f"{case}: no SRAM scale gives an own share of {settings['own_share']} mW")
+        rows, change = scaled_rows(partition, cells, 1.0)
         partition_report = apply(partition_report, change, partition_name)
-        top_rows, top_change = scaled_rows(top, settings["top_cells"], settings["top_srams"])
+        top_rows, top_change = scaled_rows(top, top_cells, srams)
         for figure in ("macro_power_mw", "power_mw"):
             top_change[figure] += PARTITIONS * change["power_mw"]
     else:
@@ -142,6 +156,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="partition's sign-off run folder")
     parser.add_argument("--top", required=True, help="top's sign-off run folder")
+    parser.add_argument("--reference", required=True, help="reference figures of the shares check")
     parser.add_argument("out")
     arguments = parser.parse_args()
     partition, top, out = (pathlib.Path(path) for path in (arguments.partition, arguments.top, arguments.out))
@@ -150,8 +165,9 @@ def main():
                      "activity/activity.tcl"):
             if not (folder / name).is_file():
                 sys.exit(f"missing {folder / name}")
+    reference = json.loads(pathlib.Path(arguments.reference).read_text())
     for case, settings in CASES.items():
-        plant(case, settings, partition, top, out)
+        plant(case, settings, partition, top, out, reference)
 
 
 if __name__ == "__main__":
