@@ -96,3 +96,30 @@ check-c1-eq-case: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
 	else \
 	  echo "FAIL the read clear fault does not fail as a difference"; exit 1; \
 	fi
+
+# Stepping E0's RTL against D0's, ID aside: both read by gatesyn ref, D0's in the netlist's place.
+# E0's golden takes D0's package, so that the revision code is D0's. The queue RAMs' clocks come
+# through E0's clock gates, and E0's flit register holds between flits, so this job is expected not
+# to prove equality: its points.txt lists what stays unproved.
+E0_D0_FILES_mrt_subtree := $(filter-out models/%,$(shell jq -r '.files[]' designs/mrt_subtree.json))
+E0_D0_FILES_mrt := $(filter-out models/%,$(shell jq -r '.files[]' designs/mrt-d0.json))
+
+.PHONY: eq-e0-d0-mrt_subtree eq-e0-d0-mrt
+eq-e0-d0-mrt_subtree eq-e0-d0-mrt: eq-e0-d0-%: $(BUILD)/%/synth/synth.v
+	rm -rf $(BUILD)/eq/$*_d0
+	mkdir -p $(BUILD)/eq/$*_d0/in $(BUILD)/eq/$*_d0/d0
+	gatesyn ref --top $* $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
+		$(foreach box,$(synth_blackboxes_$*),--blackbox $(box)) --remove-port scan_out \
+		--findings $(BUILD)/eq/$*_d0/in/ref.findings -o $(BUILD)/eq/$*_d0/in/ref.v \
+		$(patsubst %/mrt_pkg.sv,$(D0)/src/rtl/mrt_pkg.sv,$(call synth_files,$*)) \
+		> $(BUILD)/eq/$*_d0/ref.log 2>&1 || (cat $(BUILD)/eq/$*_d0/ref.log; exit 1)
+	gatesyn ref --top $* $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
+		$(foreach box,$(synth_blackboxes_$*),--blackbox $(box)) --remove-port scan_out \
+		--findings $(BUILD)/eq/$*_d0/d0/ref.findings -o $(BUILD)/eq/$*_d0/in/net.v $(E0_D0_FILES_$*) \
+		> $(BUILD)/eq/$*_d0/d0.log 2>&1 || (cat $(BUILD)/eq/$*_d0/d0.log; exit 1)
+	sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(call eq_list,$(SYNTH_LIBERTY))|" -e "s|@CLOCKS@|$(call eq_list,$(eq_clocks_$*))|" \
+		-e "s|@CONTROL_RULE@|$(call eq_control_rule,$*)|" \
+		-e "s|@GOLDEN_X@|$(call eq_golden_x,$(BUILD)/eq/$*_d0/in/ref.findings)|" tools/eqcheck.yaml \
+		| sed '/^hints:/d' > $(BUILD)/eq/$*_d0/job.yaml
+	cd $$(realpath $(BUILD)/eq/$*_d0) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		echo "exit $$?" > status; grep -E 'Verdict|UNDECIDED|DIFFERENT' eqcheck.out | cut -c 1-300 || tail -n 20 eqcheck.out
