@@ -50,6 +50,14 @@ step d0-patches make d0-sources
 step d0-bench signoff run signoff/mrt-d0.toml --only lock,design,bench --out build/ci/signoff-mrt-d0
 step d0-place make GRADE=d0 mrt-place check-floorplan-mrt check-floorplan-cases
 step d0-early signoff run signoff/mrt-d0.toml --early build/d0/mrt/pnr/4_place.def --out build/ci/early-mrt-d0
+step e0-patches make e0-sources
+step e0-bench-mrt_subtree signoff run signoff/mrt_subtree-e0.toml --only lock,design,bench --out build/ci/signoff-mrt_subtree-e0
+step e0-bench-mrt signoff run signoff/mrt-e0.toml --only lock,design,bench --out build/ci/signoff-mrt-e0
+step e0-place make GRADE=e0 mrt_subtree-place check-floorplan-mrt_subtree check-spares-mrt_subtree check-spare-cases-mrt_subtree \
+    LAYOUT_DEF_mrt_subtree=build/e0/mrt_subtree/pnr/4_place.def
+step e0-equivalence make GRADE=e0 eq-mrt_subtree EQ_NETLIST=build/e0/mrt_subtree/pnr/4_place.v
+step e0-early signoff run signoff/mrt_subtree-e0.toml --early build/e0/mrt_subtree/pnr/4_place.def \
+    --out build/ci/early-mrt_subtree-e0
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
