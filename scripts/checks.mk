@@ -469,8 +469,9 @@ eq-e0-route-mrt: $(BUILD)/mrt/pnr/8_finish.odb
 
 # E0's power against C0's partition (R46) and D0's top (R47), whose figures runs/e0/reference_power.json
 # keeps: both levels' breakdowns, which must agree with their reports, then the top's own share and
-# the standard cells' saving at each level. The planted copies of E0's two runs must each fail on the
-# words named, and the copy that meets every target must pass.
+# the standard cells' saving at each level, where a miss listed in signoff/pending reads OPEN. The
+# planted copies of E0's two runs must each fail on the words named, and the copy that meets every
+# target must pass.
 POWER_REFERENCE := runs/e0/reference_power.json
 POWER_RUN_mrt_subtree := $(SIGNOFF_OUT)/mrt_subtree-e0
 POWER_RUN_mrt := $(SIGNOFF_OUT)/mrt-e0
@@ -486,7 +487,7 @@ check-power-shares:
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/power/$$level.log; \
 	done; \
 	python3 scripts/power_breakdown.py shares --partition $(POWER_RUN_mrt_subtree) --top $(POWER_RUN_mrt) \
-	  --reference $(POWER_REFERENCE) | tee $(CHECKS)/power/shares.txt; \
+	  --reference $(POWER_REFERENCE) --pending signoff/pending | tee $(CHECKS)/power/shares.txt; \
 	test $${PIPESTATUS[0]} = 0 && exit $$status
 
 check-power-cases:

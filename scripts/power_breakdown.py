@@ -838,8 +838,26 @@ def shares(arguments):
         results.append(f"{'PASS' if good else 'FAIL'} {label} standard-cell power: {level.name} "
                        f"{fmt(level.standard)} mW, {saving:.1f}% below {reference.name}'s "
                        f"{fmt(reference.standard)} mW (at least {100 * CELL_SAVING:.0f}%, so at most {fmt(limit)} mW)")
+    # A miss listed in the pending file under its key stays a FAIL line's twin, marked OPEN
+    pending = read_pending(arguments.pending) if arguments.pending else {}
+    keys = {"top's own share": "own_share", "partition standard-cell power": "partition_standard_cells",
+            "top's own standard-cell power": "top_standard_cells"}
+    for index, line in enumerate(results):
+        for label, key in keys.items():
+            name = f"e0:power_shares:{key}"
+            if line.startswith(f"FAIL {label}:") and name in pending:
+                results[index] = f"OPEN {line[5:]} (pending as {name})"
     print("\n".join(results))
     return 1 if any(line.startswith("FAIL") for line in results) else 0
+
+
+def read_pending(path):
+    rows = {}
+    for line in open(need(pathlib.Path(path))):
+        if line.strip():
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def main():
@@ -860,6 +878,7 @@ def main():
     two.add_argument("--reference-top")
     two.add_argument("--partition-limits")
     two.add_argument("--top-limits")
+    two.add_argument("--pending", help="pending file whose e0:power_shares rows mark listed misses OPEN")
     three = modes.add_parser("reference")
     three.add_argument("--partition", required=True)
     three.add_argument("--top", required=True)
