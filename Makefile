@@ -48,7 +48,8 @@ SDC_GRADE := .c0
 synth_design_mrt := designs/mrt-e0.json
 synth_design_mrt_subtree := designs/mrt_subtree-e0.json
 PNR_PLACE_INPUTS_mrt_subtree := flow/spares.tcl flow/spares-mrt_subtree.tcl
-PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl
+PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl flow/spares-mrt-e0.tcl
+SPARE_PLAN_mrt := flow/spares-mrt-e0.tcl
 FLAT_NETLISTS := $(E0)/mrt/pnr/8_finish.v $(E0)/mrt_subtree/pnr/8_finish.v
 FLAT_BLOCK_SPEF := $(E0)/mrt_subtree/pnr/8_finish.spef
 RESET_CHECK_ARGS := +id=4D525405
@@ -326,8 +327,11 @@ signoff-e0:
 	$(MAKE) GRADE=c0 mrt_subtree-gds
 	$(MAKE) GRADE=d0 mrt-gds
 	$(MAKE) GRADE=e0 mrt_subtree-gds mrt_subtree-views mrt_subtree-spef mrt-gds mrt-spef
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-release-mrt_subtree-e0 signoff-release-mrt-e0 checks-e0-levels handoff-e0
-	$(MAKE) -k GRADE=e0 check-power-shares check-power-cases
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-release-mrt_subtree-e0 signoff-release-mrt-e0 checks-e0-levels handoff-e0 \
+	  || status=1; \
+	$(MAKE) -k GRADE=e0 check-power-shares check-power-cases || status=1; \
+	exit $$status
 
 checks-e0-levels:
 	$(MAKE) GRADE=e0 checks-e0

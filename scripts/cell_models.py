@@ -16,7 +16,7 @@ SEQUENTIAL = {
     "ICGx{drive}_ASAP7_75t_{flavor} (output GCLK, input ENA, input SE, input CLK);\n"
     "  reg enable;\n"
     "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;\n"
-    "  assign GCLK = CLK & enable;": (1, 2, 3),
+    "  assign GCLK = CLK & enable;": (1, 2, 3, 4, 5),
 }
 
 PHYSICAL = ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")

@@ -307,7 +307,9 @@ check-metal-cases:
 SPARE_LEFS_mrt_subtree := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SPARE_LEFS_mrt := $(SPARE_LEFS_mrt_subtree) $(BLOCK_LEFS_mrt)
-spare_check = timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level $1 --plan flow/spares-$1.tcl --def $2 \
+SPARE_PLAN_mrt_subtree ?= flow/spares-mrt_subtree.tcl
+SPARE_PLAN_mrt ?= flow/spares-mrt.tcl
+spare_check = timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level $1 --plan $(SPARE_PLAN_$1) --def $2 \
 	$(foreach lef,$(SPARE_LEFS_$1),--lef $(lef))
 
 .PHONY: check-spares-mrt_subtree check-spares-mrt check-spare-cases
