@@ -97,26 +97,24 @@ check-c1-eq-case: $(C1)/mrt/eco/9_c1.odb $(C1)/mrt/synth/synth.v
 	  echo "FAIL the read clear fault does not fail as a difference"; exit 1; \
 	fi
 
-# Stepping E0's RTL against D0's, ID aside: both read by gatesyn ref, D0's in the netlist's place.
-# E0's golden takes D0's package, so that the revision code is D0's. The queue RAMs' clocks come
-# through E0's clock gates, and E0's flit register holds between flits, so this job is expected not
-# to prove equality: its points.txt lists what stays unproved.
-E0_D0_FILES_mrt_subtree := $(filter-out models/%,$(shell jq -r '.files[]' designs/mrt_subtree.json))
-E0_D0_FILES_mrt := $(filter-out models/%,$(shell jq -r '.files[]' designs/mrt-d0.json))
+# Stepping E0's RTL against D0's, ID aside: E0's RTL, with D0's package so that the revision code is
+# D0's, against D0's synthesized netlist, which the release of D0 proved equal to D0's RTL. The queue
+# RAMs' clocks come through E0's clock gates, and E0's flit register holds between flits, so this job
+# is expected not to prove equality: its status and points are kept for the record.
+E0_D0_NETLIST_mrt_subtree := build/mrt_subtree/synth/synth.v
+E0_D0_NETLIST_mrt := $(D0)/mrt/synth/synth.v
 
 .PHONY: eq-e0-d0-mrt_subtree eq-e0-d0-mrt
-eq-e0-d0-mrt_subtree eq-e0-d0-mrt: eq-e0-d0-%: $(BUILD)/%/synth/synth.v
+eq-e0-d0-mrt_subtree eq-e0-d0-mrt: eq-e0-d0-%:
+	@test -f $(E0_D0_NETLIST_$*) || { echo "FAIL no D0 netlist $(E0_D0_NETLIST_$*)"; exit 1; }
 	rm -rf $(BUILD)/eq/$*_d0
-	mkdir -p $(BUILD)/eq/$*_d0/in $(BUILD)/eq/$*_d0/d0
+	mkdir -p $(BUILD)/eq/$*_d0/in
 	gatesyn ref --top $* $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
 		$(foreach box,$(synth_blackboxes_$*),--blackbox $(box)) --remove-port scan_out \
 		--findings $(BUILD)/eq/$*_d0/in/ref.findings -o $(BUILD)/eq/$*_d0/in/ref.v \
 		$(patsubst %/mrt_pkg.sv,$(D0)/src/rtl/mrt_pkg.sv,$(call synth_files,$*)) \
 		> $(BUILD)/eq/$*_d0/ref.log 2>&1 || (cat $(BUILD)/eq/$*_d0/ref.log; exit 1)
-	gatesyn ref --top $* $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
-		$(foreach box,$(synth_blackboxes_$*),--blackbox $(box)) --remove-port scan_out \
-		--findings $(BUILD)/eq/$*_d0/d0/ref.findings -o $(BUILD)/eq/$*_d0/in/net.v $(E0_D0_FILES_$*) \
-		> $(BUILD)/eq/$*_d0/d0.log 2>&1 || (cat $(BUILD)/eq/$*_d0/d0.log; exit 1)
+	python3 tools/remove_ports.py $(E0_D0_NETLIST_$*) $(BUILD)/eq/$*_d0/in/net.v $* scan_out
 	sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(call eq_list,$(SYNTH_LIBERTY))|" -e "s|@CLOCKS@|$(call eq_list,$(eq_clocks_$*))|" \
 		-e "s|@CONTROL_RULE@|$(call eq_control_rule,$*)|" \
 		-e "s|@GOLDEN_X@|$(call eq_golden_x,$(BUILD)/eq/$*_d0/in/ref.findings)|" tools/eqcheck.yaml \
