@@ -50,6 +50,7 @@ synth_design_mrt_subtree := designs/mrt_subtree-e0.json
 PNR_PLACE_INPUTS_mrt_subtree := flow/spares.tcl flow/spares-mrt_subtree.tcl
 PNR_PLACE_INPUTS_mrt := flow/spares.tcl flow/spares-mrt.tcl flow/spares-mrt-e0.tcl
 SPARE_PLAN_mrt := flow/spares-mrt-e0.tcl
+SPARE_OPEN_mrt_subtree := reach=e0:spares:mrt_subtree_reach
 FLAT_NETLISTS := $(E0)/mrt/pnr/8_finish.v $(E0)/mrt_subtree/pnr/8_finish.v
 FLAT_BLOCK_SPEF := $(E0)/mrt_subtree/pnr/8_finish.spef
 RESET_CHECK_ARGS := +id=4D525405

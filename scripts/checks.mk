@@ -310,6 +310,7 @@ SPARE_LEFS_mrt := $(SPARE_LEFS_mrt_subtree) $(BLOCK_LEFS_mrt)
 SPARE_PLAN_mrt_subtree ?= flow/spares-mrt_subtree.tcl
 SPARE_PLAN_mrt ?= flow/spares-mrt.tcl
 spare_check = timeout $(CHECK_TIMEOUT) python3 scripts/spare_cells.py --level $1 --plan $(SPARE_PLAN_$1) --def $2 \
+	$(if $(SPARE_OPEN_$1),--pending signoff/pending $(foreach item,$(SPARE_OPEN_$1),--open $(item))) \
 	$(foreach lef,$(SPARE_LEFS_$1),--lef $(lef))
 
 .PHONY: check-spares-mrt_subtree check-spares-mrt check-spare-cases

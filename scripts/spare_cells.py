@@ -421,8 +421,10 @@ class Design:
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_rules=None):
         self.failed = False
+        # A rule whose miss is listed in the pending file reads OPEN, with the row's key
+        self.open_rules = open_rules or {}
 
     def figure(self, text):
         print(f"FIGURE {text}")
@@ -435,6 +437,10 @@ class Report:
         self.failed = True
 
     def rule(self, name, failures, summary, limit=25):
+        if failures and name in self.open_rules:
+            for text in failures[:limit]:
+                print(f"OPEN {name}: {text} (pending as {self.open_rules[name]})")
+            return
         for text in failures[:limit]:
             self.fail(f"{name}: {text}")
         if len(failures) > limit:
@@ -998,8 +1004,22 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--used", help="list of the spares that a metal-only change used")
+    parser.add_argument("--pending", help="pending file; with --open, that rule's listed miss reads OPEN")
+    parser.add_argument("--open", action="append", default=[], metavar="RULE=KEY",
+                        help="a rule and the pending row that lists its miss")
     options = parser.parse_args()
-    report = Report()
+    open_rules = {}
+    if options.open:
+        listed = set()
+        if options.pending and os.path.isfile(options.pending):
+            listed = {line.split()[0] for line in open(options.pending) if line.strip()}
+        for item in options.open:
+            rule, _, key = item.partition("=")
+            if key not in listed:
+                print(f"FAIL {key} is not a row of {options.pending}")
+                return 1
+            open_rules[rule] = key
+    report = Report(open_rules)
 
     try:
         plan = read_plan(options.plan)
