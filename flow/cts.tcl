@@ -141,7 +141,7 @@ proc tap_gate {inst gate root target} {
   set clock_pin [$gate findITerm CLK]
   set best {}
   set best_error 1e30
-  foreach net [tree_nets_near $root [[$inst findITerm clk] getBBox] $target 3] {
+  foreach net [tree_nets_near $root [[$inst findITerm clk] getBBox] $target 6] {
     $clock_pin disconnect
     $clock_pin connect $net
     foreach cell $ram_clock_gate_cells {

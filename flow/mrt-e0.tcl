@@ -5,7 +5,7 @@ source $flow_dir/mrt-d0.tcl
 # Clock tree
 set ram_clock_gate 1
 set ram_clock_gate_delay 40
-set ram_clock_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set ram_clock_gate_cells {ICGx5_ASAP7_75t_L}
 set ram_clock_tolerance 8
 set spare_plan_file $flow_dir/spares-mrt-e0.tcl
 set remove_setup_buffers 1

@@ -7,6 +7,6 @@ source $flow_dir/mrt_subtree-c0.tcl
 # RAM clock buffer it replaces.
 set ram_clock_gate 1
 set ram_clock_gate_delay 40
-set ram_clock_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set ram_clock_gate_cells {ICGx5_ASAP7_75t_L}
 set ram_clock_tolerance 8
 set layer_adjustments {M2 0.2 M3 0.1 M4 0.0 M5 0.05 M6 0.1}
