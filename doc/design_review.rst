@@ -9,8 +9,9 @@ egress port gets a buffer in a column along the die edge, and rows 22 to 27 from
 review of the changed B0 plan, in which A0 is repaired to its own targets and B0's guard
 band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250,
 rows 30 to 36 from the review of stepping C0 and its spare cells, rows 37 to 39 from the
-review of stepping C1, the first functional change made in metal on C0, and rows 40 to 44 from
-the review of stepping D0 and its narrower spine.
+review of stepping C1, the first functional change made in metal on C0, rows 40 to 44 from
+the review of stepping D0 and its narrower spine. Rows 45 to 55 cover stepping E0 and its power
+changes.
 Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -436,3 +437,111 @@ Bench runs are named by their plusargs (``test=NAME``).
        face.
      - Layouts N1 to N3 and the floorplan check, which fails on a copy with root queue 1
        turned back.
+   * - 45
+     - A RAM clock gate enabled by anything less than every cycle of the chip enable stops the
+       clock on a write or a read, and the queue loses or repeats a word. Enabled by the chip
+       enable itself, it would put the node's admission decision on the gate's enable path.
+     - serious
+     - The gate's enable is ``write_phase | ~empty``, both registered. The chip enable can rise
+       only in a write-phase cycle or a read-phase cycle of a non-empty queue, so the enable
+       covers it in every cycle, and the admission loop is not touched.
+     - The bench's queue checker, bound to every queue, which asserts write_enable only in
+       write-phase cycles and read_enable only in read-phase cycles of a non-empty queue, in
+       every bench run on E0's RTL, and the same runs on E0's synthesized and routed netlists
+       with every egress checked against the model.
+   * - 46
+     - The gate's clock pin stands about 40 ps ahead of the RAM's, which keeps its 50 ps advance,
+       so the enable has that much less of the period. A small gate drives the RAM's 25 fF clock
+       pin slowly: ICGx2 gave 162.6 ps in the first trial.
+     - minor
+     - The enable is one OR of registered signals, with the period less about 90 ps to settle.
+       Every gate is ICGx5, which drives the RAM's clock pin at 53 to 55 ps at SS (ICGx3 read
+       83 to 85 ps, over the 80 ps clock transition), and the RAM keeps its 50 ps advance.
+     - Sign-off's setup at SS and slew of each E0 run: R49 failed on the slew, R50 and R51
+       passed electrical (setup +131.1 and +120.6 ps), and R56 and R57 (E0-FINAL).
+   * - 47
+     - A RAM clock that lands late takes hold from the RAM's input pins at FF, the worst hold
+       of both levels. A gate adds a cell of its own delay, so a tap chosen for the buffer's
+       delay misses the goal.
+     - serious
+     - Each gate's tap and size are chosen by the arrival measured at the RAM's pin, within
+       8 ps of its goal (plan, section "Stepping E0").
+     - The tree stage's RAM clock report of each layout, and hold at FF in sign-off: +3.9 to
+       +4.4 ps in the partition trials R49 to R51, +4.7 ps in the top trial R53, and R56 and R57
+       (E0-FINAL).
+   * - 48
+     - In scan shift the registers behind each RAM gate's enable carry scan data, so the
+       enable is arbitrary, and the flit register's gate follows the up_valid port. A
+       gate that obeyed its enable in shift would stop the 128 scan flip-flops of the flit
+       register and break their chains.
+     - serious
+     - scan_en drives the test enable of both gates, so both clocks run through every shift.
+       test_mode still holds every RAM's chip enable low, so no shift cycle writes a RAM.
+     - The scan check on E0's routed netlists of both levels (``make GRADE=e0 checks-e0``),
+       which shifts a pattern through every chain.
+   * - 49
+     - On D0 the ingress queue's clock lands 20.4 ps late, since no tree net near its pin has
+       the goal's arrival less the buffer's fixed delay, and one buffer size leaves nothing
+       between a leaf tap (+18 ps) and an upper one (-18 ps). Its write-data pins hold +0.7 ps
+       at FF.
+     - serious
+     - E0 tries the three cheapest taps with each of the three gate sizes at every RAM and
+       keeps the first within 8 ps, or else the closest, with three correction rounds.
+     - The top's RAM clock report (+0.9 to +6.7 ps off the goal on the t3a layout) and hold at
+       FF in R53 (+4.7 ps) and R57 (E0-FINAL).
+   * - 50
+     - The flow's power estimate on a sign-off run's activity reads about 0.2 mW of standard
+       cells high, holds only while the netlist's names match the run's, and favoured clock
+       tree changes that sign-off found worse.
+     - minor
+     - The estimate only ranks layouts on one netlist. Every change kept was signed off, and
+       a new synthesis is judged by sign-off alone.
+     - P1 against R49 (7.40 and 7.177 mW), and R50 against R51, whose clock network read 1.104
+       and 0.987 mW.
+   * - 51
+     - The partition's standard cells must be 10% below C0's, at most 6.290 mW. The best E0
+       layout reads 6.856 mW, 1.9% below.
+     - minor
+     - None within E0. The clock tree, repair and fork buffer changes either raised the clock
+       network in sign-off or overflowed at global route, and the only large ungated register
+       group, the flit register, is gated. The miss stands in signoff/pending with R52's figure
+       and its cause, and the partition still meets its goal of 46.2 mW (41.954 mW in R51).
+     - The power-share check (``make GRADE=e0 check-power-shares``), which fails on it, on R56
+       and R57 (E0-FINAL).
+   * - 52
+     - The SRAM's Liberty charges 1.345 pJ on every clock edge with or without the chip enable,
+       so a stopped clock saves what the model reads. A real memory may draw little on an idle
+       edge and save far less. Sign-off also leaves glitch power out.
+     - minor
+     - The records and the integration notes give the SRAM part of every saving as the model's
+       figure, and claim no saving for glitches. The memory's datasheet must give its power
+       before tape-out.
+     - The SRAM table of the run record "Stepping E0: where the power of C0's partition and
+       D0's top goes", and the SRAM Liberty figure of each E0 run.
+   * - 53
+     - The utilization check holds the partition within 2 points of 56%. A change that takes
+       cells out for power can take it under 54%, which is 3,823 um2 of cells and taps in the
+       7,079.2 um2 that the RAMs leave.
+     - minor
+     - Every E0 partition layout must keep at least 3,823 um2 of cells and taps. C0's
+       released layout has 3,887.7 um2.
+     - The utilization check on E0's routed partition (``make GRADE=e0 checks-e0``) in the
+       release call (E0-FINAL).
+   * - 54
+     - E0's RTL differs from D0's in the RAM clocks and the flit register's clock, so the
+       equivalence tool cannot prove E0's function equal to D0's.
+     - minor
+     - E0's netlists are proved against E0's RTL, and E0's RTL is held to D0's function by
+       the bench, whose reference model is D0's with the expected ID changed.
+     - The bench's runs on E0's RTL, with the queue checker bound, and on its synthesized and
+       routed netlists, and the equivalence of both levels' synthesized and routed netlists with
+       E0's RTL (``make GRADE=e0 checks-e0``).
+   * - 55
+     - E0's tap search and buffer removal live in the shared tree and global route scripts, so
+       a change there could change the released layouts of A0, B0, the grade 1250, C0, C1 and
+       D0.
+     - serious
+     - Both are switches that default off (``ram_clock_gate``, ``remove_setup_buffers``), and
+       the earlier paths are unchanged. E0's layer adjustments are set in its own settings.
+     - The released DEFs rebuilt in the release 2.4 checkout and compared with release 2.3's
+       by SHA-256 (E0-FINAL).

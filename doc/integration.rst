@@ -41,8 +41,8 @@ run. Every port has a buffer in the top. The egress ports' buffers (BUFx6f) stan
 1.296 um column of rows along the west and east die edges, each within a row of its pin,
 so the chip sees the top's own buffer at every port. Port budgets count from the mean
 clock arrival at the design's registers, not from the clk pin. The die is
-251.424 x 394.848 um on A0 to C1 and 235.872 x 394.848 um on D0, and the top routes signals on
-M1 to M7.
+251.424 x 394.848 um on A0 to C1 and 235.872 x 394.848 um on D0 and E0, and the top routes
+signals on M1 to M7.
 
 Power
 -----
@@ -51,7 +51,8 @@ VDD and VSS are one domain at 0.7 V (0.63 V at SS). The top's mesh is 1.6 um str
 M8 and M9 at a 21.6 um pitch, and the supply pins are the 12 M9 straps of each net. The
 chip's bumps must feed them along their length. The static drop budget is 1.5% for the
 top, fed at its M9 straps, and 0.5% inside each partition. At the typical corner the
-workload run draws about 220 mW, of which each partition takes about 49 mW. Each SRAM
+workload run draws about 220 mW on A0 to D0, of which each partition takes about 49 mW. E0 draws
+less (below). Each SRAM
 counts with the power of its model's Liberty and, on top of that, the 3 mW that the
 specification sets for it and sign-off adds.
 
@@ -157,6 +158,21 @@ abstract is build/d0/handoff/D0/mrt/mrt.lef. ``make signoff-d0`` builds them too
 R46 to R48 (runs/release_2_3.rst). ID reads 0x4D525404 on D0 (revision code 0x04), and
 EMPTY_BITMAP exists where the revision code is 0x03 or more. Software that tests for a
 revision code of exactly 0x03 misses the flag on D0, and must test for 0x03 or more.
+
+Stepping E0 drops in for D0. Its function is D0's, and its top has D0's ports, pins, pin order,
+outline and M8 and M9 grid. The partition is a new layout with C0's abstract, the same ports,
+pins, pin order and outline, so it stands where C0's partition stands. ID reads 0x4D525405
+(revision code 0x05), and EMPTY_BITMAP exists as on D0. The power and the views are new. A clock
+gate ahead of every queue RAM stops its clock in cycles in which the RAM can do nothing, and the
+partition's input flit register loads only with a flit. At the typical corner the
+workload run draws E0-FINAL mW at the top, of which each partition takes E0-FINAL mW (R57 and
+R56). The SRAM part of that saving is the model's figure, since its Liberty charges every clock
+edge, and a real memory's datasheet must give its own. E0's partition has its own layout and
+timing models, so an E0 top must be built with E0's partition views. ``make GRADE=e0 handoff``
+writes the views of both levels from E0's routed databases under build/e0/handoff/E0/LEVEL, with
+C0's constraints, and ``make signoff-e0`` builds them too. Release 2.4's were built by that call
+on a clean checkout of commit E0-FINAL, the call of sign-off runs R56 to R59 (run record "Release
+2.4").
 
 The SRAM (fakeram7_64x256) has a typical timing view only and no layout. Every figure on a
 path that starts or ends at an SRAM is an estimate, and the flow and sign-off give such paths

@@ -294,9 +294,9 @@ ignores writes. Writes to read-only registers and bits are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x4D525401 (A0, B0, C0); 0x4D525403 (C1); 0x4D525404 (D0)
+     - 0x4D525401 (A0, B0, C0); 0x4D525403 (C1); 0x4D525404 (D0); 0x4D525405 (E0)
      - Identification word. Bits [7:0] are the stepping's revision code: 0x01 on A0, B0
-       and C0, 0x03 on C1, 0x04 on D0.
+       and C0, 0x03 on C1, 0x04 on D0, 0x05 on E0.
    * - 0x01
      - CTRL
      - RW
@@ -339,9 +339,9 @@ ERROR.EMPTY_BITMAP is a sticky flag set by every cell that the tree drops for
 an empty bitmap, the same event that CELLS_DROPPED counts: the flag sets at the edge at
 which the counter counts the cell. A write with bit 1 set clears it; a flag set in the cycle of that
 write stays set. A core reset alone clears it, as every sticky flag; a register reset
-alone leaves it. The flag exists where the revision code in ID is 0x03 or more (C1 and D0),
-and software must test for that range, not for one code, before it relies on the flag. A
-test for exactly 0x03 misses the flag on D0.
+alone leaves it. The flag exists where the revision code in ID is 0x03 or more (C1, D0 and
+E0), and software must test for that range, not for one code, before it relies on the flag. A
+test for exactly 0x03 misses the flag on D0 and E0.
 
 Concurrent events
 -----------------
@@ -353,12 +353,12 @@ Concurrent events
      - Outcome
    * - Sticky flag set and a write of 1 to that bit
      - The flag stays set. No error is lost.
-   * - Cell dropped for an empty bitmap and a write of 1 to ERROR bit 1 (C1, D0)
+   * - Cell dropped for an empty bitmap and a write of 1 to ERROR bit 1 (C1, D0, E0)
      - EMPTY_BITMAP stays set, and CELLS_DROPPED counts the cell.
-   * - Core reset with EMPTY_BITMAP set (C1, D0)
+   * - Core reset with EMPTY_BITMAP set (C1, D0, E0)
      - The flag is clear when the reset ends. A read of ERROR that the core performed
        before the reset began completes with the flag as read.
-   * - Register reset with EMPTY_BITMAP set (C1, D0)
+   * - Register reset with EMPTY_BITMAP set (C1, D0, E0)
      - The flag stays set.
    * - Counter increment and a write to the counter
      - The write is ignored and the counter counts.

@@ -1153,3 +1153,210 @@ Utilization and wire
     instead of 4 um on C0, so each of the 256 bits runs about 90 um from root queue 0's pin
     face to root queue 1's, some 23,000 um by count. D0 also has 1,750 more placed cells than C1
     (20,196 against 18,446 in sign-off), mostly repair buffers on those longer nets.
+
+Stepping E0
+~~~~~~~~~~~
+
+E0 takes power out of both levels. Its function is D0's, and the only change that software sees
+is the revision code, 0x05 (ID 0x4D525405). The partition is a new layout in C0's outline with
+C0's abstract (ports, pins, pin order and outline), and the top is laid out on D0's floorplan with
+D0's ports, pins, outline and M8 and M9 grid, over four E0 partitions.
+E0 is variant ``e0`` of both levels (``make GRADE=e0``), with settings ``flow/mrt_subtree-e0.tcl``
+over C0's and ``flow/mrt-e0.tcl`` over D0's, C0's constraints and spare plans, and the build folder
+``build/e0``. Its RTL is the frozen RTL with C1's and D0's patches and ``eco/e0_rtl.patch``, which
+adds a clock gate ahead of each queue RAM and one on the partition's input flit register.
+
+Where the power goes
+    The run record "Stepping E0: where the power of C0's partition and D0's top goes" splits
+    sign-off's power of R46 and R47 at TT on the workload run. Of the partition's 48.994 mW,
+    21.000 mW are the SRAM adders, which cannot change, 21.005 mW the SRAM Liberty power and
+    6.989 mW standard cells. The top's own share is 24.121 mW: 9.000, 9.090 and 6.031 mW. The SRAM
+    clock pins are the largest share that can change at both levels, 19.968 of 27.994 mW in the
+    partition (71%) and 8.558 of 15.121 mW at the top (57%), since the model charges 1.345 pJ on
+    every clock edge, chip enable or not. Among standard cells the leaves lead in the partition
+    (3.882 mW) and the entry buses (1.607 mW) and port buffer columns (1.236 mW) at the top, and
+    the clock tree takes about 1 mW at each level.
+
+Goals
+    Each goal is 10% off what can change. The partition's is 46.2 mW (48.994 mW less 10% of its
+    27.994 mW), the top's own share 22.6 mW (9.000 mW of adders and 90% of 15.121 mW), and the
+    top's total 207.4 mW (four partitions at 46.2 mW and that share). The standard cells have a
+    target of their own at 10% below C0's partition and D0's top, at most 6.290 and 5.428 mW. The
+    sign-off configurations hold the totals, and the project's power-share check
+    (``make GRADE=e0 check-power-shares``) the share and the standard cells.
+
+.. list-table:: E0's changes and what each saved (mW, sign-off at TT)
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Before
+     - After
+   * - Clock gate ahead of each queue RAM
+     - partition
+     - SRAM Liberty 21.005 (R46)
+     - 14.098 (R49 to R51)
+   * - Clock gate ahead of each queue RAM
+     - top
+     - SRAM Liberty 9.090 (R47)
+     - E0-FINAL (R57)
+   * - Input flit register loaded only with a flit
+     - partition
+     - registers 2.702, clock network 1.088 (R49)
+     - 2.602, 0.987 (R51)
+   * - Setup repair's buffers from before the tree removed ahead of global-route repair
+     - top
+     - 5.97, flow estimate on E0's first top
+     - 5.87, flow estimate; sign-off E0-FINAL (R57)
+
+R51 also differs from R49 in the gate sizes and the layer adjustments (below), so the flit
+register's figures are those of the two runs and not of the register alone. The partition's
+standard cells read 7.177 mW in R49 and 6.856 mW in R51, 1.9% below C0's, so their target is
+missed. The clock tree and fork buffer changes that the flow's estimate favoured did not hold up in
+sign-off or at global route, and the remaining ungated registers are the admission loop's 6-bit
+pointers and credit counters, which E0 leaves alone. The miss stands in signoff/pending with R52's
+figure. The run record "Stepping E0: RAM clock gates, layouts and trials" gives every attempt.
+
+RAM clock gates
+    Each queue's RAM clock passes through an ICG enabled by ``write_phase | ~empty``. The chip
+    enable is ``write_enable | read_enable``, and the bench's queue checker asserts that
+    write_enable rises only in write-phase cycles and read_enable only in read-phase cycles of a
+    non-empty queue, so the gate is open in every cycle that the chip enable is. Both terms are
+    registers, so the admission decision that forms the chip enable stays off the gate's enable
+    path. On the workload run the RAMs are clocked on about 65% of edges (1.37e9 of 2.12e9 a
+    second). In scan shift scan_en drives the gate's test enable, so the RAM is clocked while
+    test_mode holds its chip enable low, as before. Sign-off leaves glitch power out, and the
+    SRAM's saving is the model's figure, not a real memory's.
+
+Gate timing
+    The gate stands beside the RAM's clock pin, where the RAM clock buffer stood, and the RAM clock
+    keeps its 50 ps advance on the registers' mean arrival at SS. The gate's own clock pin is then
+    about 90 ps ahead of the registers (50 ps and its own delay, near 40 ps), so the enable, an OR
+    of two registered signals, has the period less about 90 ps, far more than it needs. The
+    gate is ICGx5: ICGx2 drove the RAM's 25 fF clock pin at 162.6 ps in R49, and ICGx3 at 83 to
+    85 ps in the flow's extraction, over B0's 80 ps clock transition, which sign-off does not apply
+    to a RAM clock pin behind a gate. ICGx5 reads 53 to 55 ps. The advance still eases hold at the RAM's inputs at FF,
+    which are the worst hold paths of both levels, so the RAM clock must land near its goal.
+
+RAM clock taps
+    On D0's top the ingress queue's clock landed 20.4 ps late (487.5 ps against 467.1 ps) and
+    took that much from its write-data pins' hold at FF, +0.7 ps in R47. No tree net near the pin
+    had the goal's arrival less the buffer's fixed 49.4 ps: the nearest leaf gave +18 ps and the
+    upper nets -18 ps, and one buffer size left nothing between. E0 tried the cheapest taps with
+    three gate sizes, by the arrival measured at the RAM's pin, keeping the first within 8 ps or
+    else the closest, and correcting in three rounds: every RAM clock then landed within 8 ps.
+    With ICGx5 alone, for the clock transition, the search takes the six cheapest taps. The top's
+    three RAM clocks land at +2.0 to +7.7 ps of their goal, the ingress queue's at +2.0 ps. In the
+    partition five land within 8 ps and two 13.5 and 13.9 ps early, which costs their write-data
+    setup (over 130 ps of slack) and not hold.
+
+Flit register
+    The partition's 128-bit input flit register loaded on every clock. It now loads behind a gate
+    enabled by the up_valid port, and holds the last flit between flits. Every reader qualifies it
+    with flit_valid, which is up_valid registered on the same edge, so no port cycle changes.
+
+Settings
+    The partition lowers two of C0's layer adjustments, M2 to 0.2 and M4 to 0.0, so that global
+    route clears the west units' mouth onto the channel, where C0 met the same overflow. The top
+    takes out the setup repair's buffers from before the tree ahead of the repair at global route,
+    which then puts back those that the routed estimate still needs (3,310 removed, about 1,200
+    fewer cells in the end), lowers M4's adjustment to 0.05 for a one-track overflow at root queue
+    0's south edge, where the RAM's clock gate now stands, and places its spare sites at the mean
+    place of all of a unit's registers (``flow/spares-mrt-e0.tcl``), since link 3's narrow registers
+    stood 75 um from its farthest data register. The partition keeps C0's spare plan; its reach
+    at the north egress valid buffer, 121.9 um against 110 um, stands in signoff/pending after
+    three placements (runs/e0_layouts.rst). The layer adjustments and the plan are E0's own
+    settings, and the gate search and the buffer removal are switches that default off in the
+    shared scripts, whose earlier paths are unchanged, so A0 to D0 must build byte for byte as
+    before. The C0 partition and D0 top that ``make signoff-e0`` builds first are compared with
+    release 2.3's DEFs for that.
+
+Utilization
+    The utilization check holds the partition within 2 points of 56%. Its core less the seven
+    RAMs is 7,079.2 um2, so the routed partition must keep at least 3,823 um2 of cells and taps.
+    C0's released layout has 3,887.7 um2 (54.92%), and a change that takes cells out for power
+    must stay above that floor.
+
+.. list-table:: E0 beside D0 at TT on the workload run and in sign-off; D0's partition is C0's
+   :header-rows: 1
+
+   * - Figure
+     - Partition, D0 (R46)
+     - Partition, E0 (R56)
+     - Top, D0 (R47)
+     - Top, E0 (R57)
+   * - SRAM adders
+     - 21.000 mW
+     - 21.000 mW
+     - 9.000 mW
+     - 9.000 mW
+   * - SRAM Liberty
+     - 21.005 mW
+     - E0-FINAL
+     - 9.090 mW
+     - E0-FINAL
+   * - Clock network
+     - 1.052 mW
+     - E0-FINAL
+     - 0.877 mW
+     - E0-FINAL
+   * - Registers
+     - 2.710 mW
+     - E0-FINAL
+     - 1.426 mW
+     - E0-FINAL
+   * - Combinational
+     - 3.227 mW
+     - E0-FINAL
+     - 3.727 mW
+     - E0-FINAL
+   * - Standard cells (target)
+     - 6.989 mW
+     - E0-FINAL (6.290 mW)
+     - 6.031 mW
+     - E0-FINAL (5.428 mW)
+   * - Power (goal); the top's own share
+     - 48.994 mW
+     - E0-FINAL (46.2 mW)
+     - 220.096 mW; 24.121 mW
+     - E0-FINAL (207.4 mW); E0-FINAL (22.6 mW)
+   * - Cell area
+     - 3,840.6 um2
+     - E0-FINAL
+     - 2,834.7 um2
+     - E0-FINAL
+   * - Utilization (partition; top's spine)
+     - 54.92%
+     - E0-FINAL
+     - 18.13%
+     - E0-FINAL
+   * - Setup at SS
+     - +105.5 ps
+     - E0-FINAL
+     - +81.5 ps
+     - E0-FINAL
+   * - Hold at SS, FF (10 ps)
+     - +19.5, +3.4 ps
+     - E0-FINAL
+     - +18.2, +0.7 ps
+     - E0-FINAL
+   * - Flat timing of both levels: setup, hold at SS and FF
+     -
+     -
+     - +74.9, +17.9, +2.1 ps
+     - E0-FINAL
+   * - Worst data transition (limit 120 ps)
+     - 107.6 ps
+     - E0-FINAL
+     - 81.8 ps
+     - E0-FINAL
+   * - Static IR drop (limit 0.5%, 1.5%)
+     - 0.17%
+     - E0-FINAL
+     - 0.78%
+     - E0-FINAL
+
+The partition's utilization of 54.92% comes from C0's own checks (release 2.1), the spine's 18.13%
+and D0's flat timing from the release 2.3 call, which also ran R46 and R47. The trials so far read
+41.954 mW for the partition with 6.856 mW of standard cells (R51), and +65.2 ps of setup and
++19.2 and +4.7 ps of hold at the top (R53).

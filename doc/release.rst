@@ -2,6 +2,155 @@
 Pupuke-MRT release notes
 ========================
 
+Release 2.4
+===========
+
+Release 2.4 of Pupuke-MRT is the code of commit E0-FINAL. It adds stepping E0, which takes power
+out of both levels with D0's function, outlines and pins. A clock gate ahead of each queue RAM
+stops its clock in cycles in which it can do nothing, the partition's input flit register loads
+only with a flit, and ID carries the revision code 0x05 (0x4D525405). The partition is a new
+layout in C0's outline with C0's abstract, and the top is laid out on D0's floorplan over four
+E0 partitions. E0's RTL is the frozen RTL with C1's and D0's patches and ``eco/e0_rtl.patch``, and
+its testbench and reference model are D0's patched copies with ``eco/e0_bench.patch``, which
+changes only the expected ID. It keeps D0, C1, C0, the 1.06 GHz A0 and B0 and the speed grade
+1250 as released.
+
+The figures come from one ``make signoff-e0`` on a clean checkout of commit E0-FINAL, which built
+C0's partition and D0's top (the starts of E0's frozen tables), E0's partition with its views and
+parasitics and E0's top over it, ran the partition's record run R56 and release run R58, the
+top's record run R57 and release run R59, E0's own checks and its hand-off views, and then the
+power-share check and its planted cases (run record "Release 2.4").
+
+What is signed off
+------------------
+
+* E0 of the partition: E0-FINAL on signoff/mrt_subtree-e0.toml (R56), release check E0-FINAL
+  (R58). Its [frozen] table against C0's partition keeps ports, pins, pin order and outline, and
+  its goal on power_mw is 46.2 mW.
+* E0 of the top: E0-FINAL on signoff/mrt-e0.toml (R57, its levels check reading R56), release
+  check E0-FINAL (R59). Its [frozen] table against D0's routed top keeps ports, pins, pin order,
+  outline, M8 and M9, and its goal on power_mw is 207.4 mW.
+* The equivalence of both levels' synthesized and routed netlists with E0's RTL.
+* E0's own checks (``make GRADE=e0 checks-e0``): B0's bars in C0's constraints, the footprint of
+  the partition against C0's and of the top against D0's, the floorplan check on D0's spine,
+  spare cells with their planted faults, scan shift through every chain, the four-state reset on
+  E0's RTL and netlists with ID 0x4D525405, SLVT share, utilization, channels, hold and port
+  buffers, and flat timing at SS and FF with 10 ps and 120 ps.
+* D0 as in release 2.3, C1 as in release 2.2, C0 as in release 2.1, the speed grade 1250 as in
+  release 2.0, and the 1.06 GHz A0 of both levels and B0 of the partition as in release 1.2.
+
+What is open
+------------
+
+* The partition's standard cells miss their target of 10% below C0's (at most 6.290 mW). The
+  best trial read 6.856 mW (R51), 1.9% below, and R56 reads E0-FINAL. The clock tree and fork
+  buffer changes that the flow's estimate favoured raised the clock network in sign-off or
+  overflowed at global route, and the remaining ungated registers are in the admission loop. The
+  miss stands in signoff/pending, and the power-share check fails on it.
+* The top's own standard cells against their target of 5.428 mW: E0-FINAL (R57).
+* B0 of the top is not signed off by the command, as in release 2.3 (signoff/pending, 'tool:').
+* The SRAM part of every saving is what its Liberty charges, 1.345 pJ on every clock edge with or
+  without the chip enable, not a figure of a real memory. Glitch power is left out, and no saving
+  is claimed for it.
+
+What is new
+-----------
+
+* The specification gives E0's ID. The integration notes say that E0 drops in for D0, with new
+  power and partition views.
+* ``make GRADE=e0`` builds both of E0's levels in build/e0, ``make GRADE=e0 checks-e0`` runs the
+  project's checks on them, ``make GRADE=e0 handoff`` writes the views of both levels, and ``make
+  signoff-e0`` does all of it from a clean checkout. ``make e0-sources`` writes the patched RTL,
+  testbench and model alone (build/e0/src).
+* The tree stage can hang each queue RAM's clock gate beside its clock pin and choose its tap and
+  size by the arrival measured at the pin, within 8 ps of its goal. Global route can take out the
+  setup repair's buffers from before the tree ahead of its own repair. Both are off for A0 to D0.
+* ``scripts/power_breakdown.py`` splits a sign-off run's power by SRAM part, group, kind and unit,
+  and checks E0's shares against R46 and R47, whose figures stand in runs/e0/reference_power.json.
+  ``make GRADE=e0 check-power-shares`` runs it on E0's record runs, and ``make GRADE=e0
+  check-power-cases`` on six planted reports. ``scripts/flow_power.tcl`` estimates a layout
+  stage's power on a sign-off run's activity.
+
+Figures
+-------
+
+.. list-table:: Stepping E0 beside D0 (10 ps hold uncertainty, 120 ps data transition); E0 from runs R56 to R59 (commit E0-FINAL), D0 from R46 and R47 (commit 88c741c); D0's partition is C0's
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - mrt_subtree E0
+     - mrt_subtree C0
+     - mrt E0
+     - mrt D0
+   * - Function
+     -
+     - RAM clock gates, flit register gated
+     -
+     - D0's; ID 0x4D525405
+     - ID 0x4D525404
+   * - Power at TT, workload run
+     - 46.2 mW, 207.4 mW
+     - E0-FINAL
+     - 48.994 mW
+     - E0-FINAL
+     - 220.096 mW
+   * - The top's own share
+     - 22.6 mW
+     -
+     -
+     - E0-FINAL
+     - 24.121 mW
+   * - Standard cells
+     - 6.290 mW, 5.428 mW (target)
+     - E0-FINAL
+     - 6.989 mW
+     - E0-FINAL
+     - 6.031 mW
+   * - SRAM Liberty
+     -
+     - E0-FINAL
+     - 21.005 mW
+     - E0-FINAL
+     - 9.090 mW
+   * - Cell area
+     -
+     - E0-FINAL
+     - 3,840.6 um2
+     - E0-FINAL
+     - 2,834.7 um2
+   * - Setup slack at SS, 5% OCV, 28 ps uncertainty
+     - 0 or more
+     - E0-FINAL
+     - +105.5 ps
+     - E0-FINAL; flat E0-FINAL
+     - +81.5 ps; flat +74.9 ps
+   * - Hold slack at SS and FF
+     - 0 or more
+     - E0-FINAL
+     - +19.5 ps, +3.4 ps
+     - E0-FINAL; flat E0-FINAL
+     - +18.2 ps, +0.7 ps; flat +17.9 ps, +2.1 ps
+   * - Data transition (clock 80 ps)
+     - 120 ps
+     - E0-FINAL
+     - 107.6 ps
+     - E0-FINAL
+     - 81.8 ps
+   * - Static IR drop
+     - 0.5% partition, 1.5% top
+     - E0-FINAL
+     - 0.17%
+     - E0-FINAL
+     - 0.78%
+
+Every queue RAM of E0 is clocked on about 65% of the workload run's edges, which took the
+partition's SRAM Liberty power from 21.005 mW to 14.098 mW in the trials (run record "Stepping E0:
+RAM clock gates, layouts and trials"). On the trial layouts every RAM clock landed within 8 ps of
+its goal at both levels, where D0's ingress queue was 20.4 ps late, and the top trial read +4.7 ps of hold at FF
+against D0's +0.7 ps (R53). The SRAM's timing view is still typical only, so figures on SRAM
+paths, power and IR drop remain estimates.
+
 Release 2.3
 ===========
 

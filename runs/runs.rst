@@ -882,6 +882,204 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0
      - 20,834, 20,196
      - 3,840.6, 2,834.7
+   * - P1, E0's first partition layout: RAM clock gates, C0's settings (runs/e0_layouts.rst)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; standard cells 7.40 mW (flow estimate)
+     - +146.4 (flow)
+     - 0
+     - -6.4 (10 ps, flow)
+     - 0
+     -
+     -
+     -
+   * - P2, setup repair with power recovery
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.41 mW (flow estimate), 1 cell resized
+     - +152.0 (flow)
+     - 0
+     - -2.0 (10 ps, flow)
+     - 1
+     -
+     -
+     -
+   * - P3, clock tree of BUFx4 to BUFx8, root BUFx8
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.31 mW (flow estimate)
+     - +105.8 (flow)
+     - 0
+     - +2.2 (10 ps, flow)
+     - 2
+     -
+     -
+     -
+   * - P4, P3 with sink clustering (24 sinks, 40 um)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.24 mW (flow estimate)
+     - +50.7 (flow)
+     - 0
+     - -0.4 (10 ps, flow)
+     - 0
+     -
+     -
+     -
+   * - P5, P3 with sink clustering (32 sinks, 60 um)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.31 mW (flow estimate)
+     - +87.5 (flow)
+     - 0
+     - +3.5 (10 ps, flow)
+     - 2
+     -
+     -
+     -
+   * - P6, P4 with BUFx4f fork buffers
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.01 mW (flow estimate)
+     - +113.3 (flow)
+     - 0
+     - +2.2 (10 ps, flow)
+     - 1
+     -
+     -
+     -
+   * - P7, P6 with fork padding 4
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 6.97 mW (flow estimate)
+     - +117.0 (flow)
+     - 0
+     - +4.2 (10 ps, flow)
+     - 1
+     -
+     -
+     -
+   * - P8, P6 with fork padding 5
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 6.94 mW (flow estimate)
+     - +49.9 (flow)
+     - 0
+     - -1.7 (10 ps, flow)
+     - 3
+     -
+     -
+     -
+   * - P9, P4 with BUFx5 fork buffers
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.27 mW (flow estimate)
+     - +141.1 (flow)
+     - 0
+     - +3.5 (10 ps, flow)
+     - 2
+     -
+     -
+     -
+   * - P10, P4 with BUFx4f on the near forks and BUFx6f on the third-level pair
+     - before e6d46ee
+     - mrt_subtree-e0
+     - global route; 7.20 mW (flow estimate)
+     - +108.5 (flow)
+     - 0
+     - -2.9 (10 ps, flow)
+     - 1
+     -
+     -
+     -
+   * - R49, t1, sign-off trial of P1's flow (working build, ``--only``)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - FAIL electrical: ICGx2 drove a RAM clock pin at 162.6 ps; power 42.275 mW, standard cells 7.177 mW
+     - +166.4
+     - 0
+     - +3.9 (10 ps)
+     -
+     -
+     -
+     - 3,901.5
+   * - R50, t2, flit register gated, P4's tree, layer adjustments (working build, ``--only``)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - PARTIAL, 12 run, 12 passed; power 42.082 mW, standard cells 6.984 mW
+     - +131.1
+     - 0
+     - +4.0 (10 ps)
+     - 0
+     -
+     -
+     - 3,866.6
+   * - R51, xB, R50 with C0's clock tree (working build, ``--only``)
+     - before e6d46ee
+     - mrt_subtree-e0
+     - PARTIAL, 9 run, 9 passed; power 41.954 mW, standard cells 6.856 mW
+     - +120.6
+     - 0
+     - +4.4 (10 ps)
+     -
+     -
+     -
+     -
+   * - R52, t3, full sign-off trial with the measured RAM clock taps (working build)
+     - da766ea
+     - mrt_subtree-e0
+     - FAIL on the record check alone (a trial has no record row), 29 passed; power 41.951 mW, standard cells 6.852 mW
+     - +152.6
+     - 0
+     - +3.6 (10 ps)
+     - 0
+     - 0
+     - 22,410
+     - 3,838.4
+   * - R53, top trial over R52's partition (working build, every group)
+     - da766ea
+     - mrt-e0
+     - FAIL on levels and record alone (a trial's partition run has no record row), 29 passed; power 188.99 mW, own share 21.18 mW, standard cells 5.792 mW
+     - +65.2
+     - 0
+     - +4.7 (10 ps); +19.2 at SS
+     - 0
+     - 0
+     -
+     - 2,684.5
+   * - R54, partition with spare sites at the mean of all registers, M2 adjustment 0.15 (working build, ``--only`` timing, power)
+     - b82da43
+     - mrt_subtree-e0
+     - PARTIAL, 9 passed; power 42.179 mW, standard cells 7.079 mW (clock network 1.156 mW); spare reach met
+     - +128.5
+     - 0
+     - +3.9 (10 ps)
+     - 0
+     - 0
+     -
+     -
+   * - R55, partition with C0's spare plan and a logic cluster at the north egress buffer, M2 0.15 (working build, ``--only`` timing, power)
+     - b82da43
+     - mrt_subtree-e0
+     - PARTIAL, 9 passed; power 42.240 mW, standard cells 7.141 mW (clock network 1.283 mW); spare reach met
+     - +150.5
+     - 0
+     - +4.6 (10 ps)
+     - 0
+     - 0
+     - 22,646
+     -
+   * - R56 to R59, release 2.4: clean call of make signoff-e0
+     - E0-FINAL
+     - mrt_subtree-e0, mrt-e0, then both with ``--release``
+     - E0-FINAL
+     - E0-FINAL
+     - E0-FINAL
+     - E0-FINAL
+     -
+     - E0-FINAL
+     - E0-FINAL
+     - E0-FINAL
 
 Records
 -------
@@ -909,3 +1107,6 @@ Records
 * ``release_2_2.rst``: the closing runs of release 2.2, stepping C1, and the released DEFs rebuilt beside it.
 * ``d0_layouts.rst``: stepping D0's top at 48.384 um (N1 to N3), the overflow at the middle band, the flipped RAM off the M4 grid, the cuts and the working sign-off R45.
 * ``release_2_3.rst``: the closing runs of release 2.3, stepping D0, and the released DEFs rebuilt beside it.
+* ``e0_power_breakdown.rst``: where the power of C0's partition (R46) and D0's top (R47) goes, by SRAM part, group, kind and unit, against E0's targets.
+* ``e0_layouts.rst``: stepping E0's RAM clock gates and their tap search, the partition layouts P1 to P10 with the flow's power estimate, the standard-cell attempts, the overflow at the west units' mouth, the trials R49 to R55, the spare reach and E0's RTL against D0's.
+* ``release_2_4.rst``: the closing runs of release 2.4, stepping E0.
