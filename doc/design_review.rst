@@ -10,7 +10,7 @@ review of the changed B0 plan, in which A0 is repaired to its own targets and B0
 band comes from its ECO alone. Rows 28 and 29 come from the review of the speed grade 1250,
 rows 30 to 36 from the review of stepping C0 and its spare cells, rows 37 to 39 from the
 review of stepping C1, the first functional change made in metal on C0, rows 40 to 44 from
-the review of stepping D0 and its narrower spine. Rows 45 to 55 cover stepping E0 and its power
+the review of stepping D0 and its narrower spine. Rows 45 to 57 cover stepping E0 and its power
 changes.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -458,7 +458,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        Every gate is ICGx5, which drives the RAM's clock pin at 53 to 55 ps at SS (ICGx3 read
        83 to 85 ps, over the 80 ps clock transition), and the RAM keeps its 50 ps advance.
      - Sign-off's setup at SS and slew of each E0 run: R49 failed on the slew, R50 and R51
-       passed electrical (setup +131.1 and +120.6 ps), and R56 and R57 (E0-FINAL).
+       passed electrical (setup +131.1 and +120.6 ps), and R56 and R57 passed (setup +153.0 and +90.8 ps, worst data transition 110.3 and
+       109.5 ps).
    * - 47
      - A RAM clock that lands late takes hold from the RAM's input pins at FF, the worst hold
        of both levels. A gate adds a cell of its own delay, so a tap chosen for the buffer's
@@ -467,8 +468,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Each gate's tap and size are chosen by the arrival measured at the RAM's pin, within
        8 ps of its goal (plan, section "Stepping E0").
      - The tree stage's RAM clock report of each layout, and hold at FF in sign-off: +3.9 to
-       +4.4 ps in the partition trials R49 to R51, +4.7 ps in the top trial R53, and R56 and R57
-       (E0-FINAL).
+       +4.4 ps in the partition trials R49 to R51, +4.7 ps in the top trial R53, +4.1 ps in R56
+       and +2.4 ps in R57.
    * - 48
      - In scan shift the registers behind each RAM gate's enable carry scan data, so the
        enable is arbitrary, and the flit register's gate follows the up_valid port. A
@@ -485,10 +486,12 @@ Bench runs are named by their plusargs (``test=NAME``).
        between a leaf tap (+18 ps) and an upper one (-18 ps). Its write-data pins hold +0.7 ps
        at FF.
      - serious
-     - E0 tries the three cheapest taps with each of the three gate sizes at every RAM and
-       keeps the first within 8 ps, or else the closest, with three correction rounds.
-     - The top's RAM clock report (+0.9 to +6.7 ps off the goal on the t3a layout) and hold at
-       FF in R53 (+4.7 ps) and R57 (E0-FINAL).
+     - E0 tries the cheapest taps by the arrival measured at the RAM's pin, keeps the first
+       within 8 ps, or else the closest, with three correction rounds. With ICGx5 alone it
+       tries six taps. The top's three RAM clocks land within 8 ps; two of the partition's
+       land 13.5 and 13.9 ps early, which costs write-data setup, not hold.
+     - The tree stage's RAM clock report of the released layouts (+2.0 to +7.7 ps at the top)
+       and hold at FF in R53 (+4.7 ps) and R57 (+2.4 ps).
    * - 50
      - The flow's power estimate on a sign-off run's activity reads about 0.2 mW of standard
        cells high, holds only while the netlist's names match the run's, and favoured clock
@@ -506,8 +509,9 @@ Bench runs are named by their plusargs (``test=NAME``).
        network in sign-off or overflowed at global route, and the only large ungated register
        group, the flit register, is gated. The miss stands in signoff/pending with R52's figure
        and its cause, and the partition still meets its goal of 46.2 mW (41.954 mW in R51).
-     - The power-share check (``make GRADE=e0 check-power-shares``), which fails on it, on R56
-       and R57 (E0-FINAL).
+     - The power-share check (``make GRADE=e0 check-power-shares``) on R56 and R57, which reads
+       the miss OPEN from its pending row (6.852 and 5.791 mW), and its planted reports, which
+       fail, in the release call.
    * - 52
      - The SRAM's Liberty charges 1.345 pJ on every clock edge with or without the chip enable,
        so a stopped clock saves what the model reads. A real memory may draw little on an idle
@@ -526,7 +530,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Every E0 partition layout must keep at least 3,823 um2 of cells and taps. C0's
        released layout has 3,887.7 um2.
      - The utilization check on E0's routed partition (``make GRADE=e0 checks-e0``) in the
-       release call (E0-FINAL).
+       release call: 54.89%, 3,885.6 um2 of cells and taps.
    * - 54
      - E0's RTL differs from D0's in the RAM clocks and the flit register's clock, so the
        equivalence tool cannot prove E0's function equal to D0's.
@@ -544,4 +548,23 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Both are switches that default off (``ram_clock_gate``, ``remove_setup_buffers``), and
        the earlier paths are unchanged. E0's layer adjustments are set in its own settings.
      - The released DEFs rebuilt in the release 2.4 checkout and compared with release 2.3's
-       by SHA-256 (E0-FINAL).
+       by SHA-256: all six equal.
+   * - 56
+     - A spare site at the mean place of a unit's narrow registers can stand far from its wide
+       data registers. On E0's top, link 3's narrow registers stood 75 um from its farthest
+       data register, over the 50 um reach of the small kinds.
+     - minor
+     - E0's top places each site at the mean place of all of a unit's registers
+       (``flow/spares-mrt-e0.tcl``), with C0's kinds, clusters and counts.
+     - The spare check on E0's routed top (``make GRADE=e0 check-spares-mrt``): every register
+       and link buffer within reach.
+   * - 57
+     - On E0's partition the egress valid buffer of group 0 at the north edge stands 121.9 um
+       from the nearest flip-flop and logic spares, over the 110 um reach (C0: 107.8 um).
+     - minor
+     - Two plans that met the reach moved the placement into an overflow and raised the clock
+       network by 0.17 and 0.30 mW, so the partition keeps C0's plan, and the miss stands in
+       signoff/pending. A fix at that buffer can take the egress group's link cluster, 23 um
+       away, or logic spares from 121 um.
+     - The spare check on E0's routed partition, which reads the reach OPEN from its pending
+       row and still fails its planted faults.

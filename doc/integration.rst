@@ -165,13 +165,13 @@ pins, pin order and outline, so it stands where C0's partition stands. ID reads 
 (revision code 0x05), and EMPTY_BITMAP exists as on D0. The power and the views are new. A clock
 gate ahead of every queue RAM stops its clock in cycles in which the RAM can do nothing, and the
 partition's input flit register loads only with a flit. At the typical corner the
-workload run draws E0-FINAL mW at the top, of which each partition takes E0-FINAL mW (R57 and
+workload run draws 188.99 mW at the top, of which each partition takes 41.95 mW (R57 and
 R56). The SRAM part of that saving is the model's figure, since its Liberty charges every clock
 edge, and a real memory's datasheet must give its own. E0's partition has its own layout and
 timing models, so an E0 top must be built with E0's partition views. ``make GRADE=e0 handoff``
 writes the views of both levels from E0's routed databases under build/e0/handoff/E0/LEVEL, with
 C0's constraints, and ``make signoff-e0`` builds them too. Release 2.4's were built by that call
-on a clean checkout of commit E0-FINAL, the call of sign-off runs R56 to R59 (run record "Release
+on a clean checkout of commit a3d3667, the call of sign-off runs R56 to R59 (run record "Release
 2.4").
 
 The SRAM (fakeram7_64x256) has a typical timing view only and no layout. Every figure on a

@@ -1199,7 +1199,7 @@ Goals
    * - Clock gate ahead of each queue RAM
      - top
      - SRAM Liberty 9.090 (R47)
-     - E0-FINAL (R57)
+     - 6.390 (R57)
    * - Input flit register loaded only with a flit
      - partition
      - registers 2.702, clock network 1.088 (R49)
@@ -1207,12 +1207,12 @@ Goals
    * - Setup repair's buffers from before the tree removed ahead of global-route repair
      - top
      - 5.97, flow estimate on E0's first top
-     - 5.87, flow estimate; sign-off E0-FINAL (R57)
+     - 5.87, flow estimate; sign-off 5.791 mW of standard cells in all (R57), 4.0% below D0's
 
 R51 also differs from R49 in the gate sizes and the layer adjustments (below), so the flit
 register's figures are those of the two runs and not of the register alone. The partition's
-standard cells read 7.177 mW in R49 and 6.856 mW in R51, 1.9% below C0's, so their target is
-missed. The clock tree and fork buffer changes that the flow's estimate favoured did not hold up in
+standard cells read 7.177 mW in R49, 6.856 mW in R51 and 6.852 mW in the release run R56, 2.0%
+below C0's, so their target is missed. The top's read 5.791 mW in R57, 4.0% below D0's. The clock tree and fork buffer changes that the flow's estimate favoured did not hold up in
 sign-off or at global route, and the remaining ungated registers are the admission loop's 6-bit
 pointers and credit counters, which E0 leaves alone. The miss stands in signoff/pending with R52's
 figure. The run record "Stepping E0: RAM clock gates, layouts and trials" gives every attempt.
@@ -1292,71 +1292,73 @@ Utilization
      - 9.000 mW
    * - SRAM Liberty
      - 21.005 mW
-     - E0-FINAL
+     - 14.099 mW
      - 9.090 mW
-     - E0-FINAL
+     - 6.390 mW
    * - Clock network
      - 1.052 mW
-     - E0-FINAL
+     - 0.988 mW
      - 0.877 mW
-     - E0-FINAL
+     - 0.902 mW
    * - Registers
      - 2.710 mW
-     - E0-FINAL
+     - 2.602 mW
      - 1.426 mW
-     - E0-FINAL
+     - 1.430 mW
    * - Combinational
      - 3.227 mW
-     - E0-FINAL
+     - 3.263 mW
      - 3.727 mW
-     - E0-FINAL
+     - 3.459 mW
    * - Standard cells (target)
      - 6.989 mW
-     - E0-FINAL (6.290 mW)
+     - 6.852 mW, 2.0% below (6.290 mW)
      - 6.031 mW
-     - E0-FINAL (5.428 mW)
+     - 5.791 mW, 4.0% below (5.428 mW)
    * - Power (goal); the top's own share
      - 48.994 mW
-     - E0-FINAL (46.2 mW)
+     - 41.951 mW (46.2 mW)
      - 220.096 mW; 24.121 mW
-     - E0-FINAL (207.4 mW); E0-FINAL (22.6 mW)
+     - 188.986 mW (207.4 mW); 21.182 mW (22.6 mW)
    * - Cell area
      - 3,840.6 um2
-     - E0-FINAL
+     - 3,838.6 um2
      - 2,834.7 um2
-     - E0-FINAL
+     - 2,656.8 um2
    * - Utilization (partition; top's spine)
      - 54.92%
-     - E0-FINAL
+     - 54.89%
      - 18.13%
-     - E0-FINAL
+     - 16.90%
    * - Setup at SS
      - +105.5 ps
-     - E0-FINAL
+     - +153.0 ps
      - +81.5 ps
-     - E0-FINAL
+     - +90.8 ps
    * - Hold at SS, FF (10 ps)
      - +19.5, +3.4 ps
-     - E0-FINAL
+     - +21.4, +4.1 ps
      - +18.2, +0.7 ps
-     - E0-FINAL
+     - +10.3, +2.4 ps
    * - Flat timing of both levels: setup, hold at SS and FF
      -
      -
      - +74.9, +17.9, +2.1 ps
-     - E0-FINAL
+     - +85.1, +10.5, +2.4 ps
    * - Worst data transition (limit 120 ps)
      - 107.6 ps
-     - E0-FINAL
+     - 110.3 ps
      - 81.8 ps
-     - E0-FINAL
+     - 109.5 ps
    * - Static IR drop (limit 0.5%, 1.5%)
      - 0.17%
-     - E0-FINAL
+     - 0.19%
      - 0.78%
-     - E0-FINAL
+     - 0.83%
 
-The partition's utilization of 54.92% comes from C0's own checks (release 2.1), the spine's 18.13%
-and D0's flat timing from the release 2.3 call, which also ran R46 and R47. The trials so far read
-41.954 mW for the partition with 6.856 mW of standard cells (R51), and +65.2 ps of setup and
-+19.2 and +4.7 ps of hold at the top (R53).
+D0's partition figures are C0's (R46; utilization from C0's own checks, release 2.1), and D0's
+spine and flat timing come from the release 2.3 call. E0's come from the release 2.4 call (R56 to
+R59, make signoff-e0 on commit a3d3667), its flat timing and utilization from E0's own checks in
+the same call, and the spine's from ``make GRADE=e0 check-spine-figures`` run after it in the same
+checkout. The top's hold at SS fell from +18.2 to +10.3 ps, and at FF rose from +0.7 to +2.4
+ps.

@@ -5,7 +5,8 @@ Pupuke-MRT release notes
 Release 2.4
 ===========
 
-Release 2.4 of Pupuke-MRT is the code of commit E0-FINAL. It adds stepping E0, which takes power
+Release 2.4 of Pupuke-MRT is the code of commit a3d3667; later commits add records, documents,
+notes, a pending-row note for the B0 frozen retry and an equivalence target's form only. It adds stepping E0, which takes power
 out of both levels with D0's function, outlines and pins. A clock gate ahead of each queue RAM
 stops its clock in cycles in which it can do nothing, the partition's input flit register loads
 only with a flit, and ID carries the revision code 0x05 (0x4D525405). The partition is a new
@@ -15,7 +16,7 @@ its testbench and reference model are D0's patched copies with ``eco/e0_bench.pa
 changes only the expected ID. It keeps D0, C1, C0, the 1.06 GHz A0 and B0 and the speed grade
 1250 as released.
 
-The figures come from one ``make signoff-e0`` on a clean checkout of commit E0-FINAL, which built
+The figures come from one ``make signoff-e0`` on a clean checkout of commit a3d3667, which built
 C0's partition and D0's top (the starts of E0's frozen tables), E0's partition with its views and
 parasitics and E0's top over it, ran the partition's record run R56 and release run R58, the
 top's record run R57 and release run R59, E0's own checks and its hand-off views, and then the
@@ -24,11 +25,11 @@ power-share check and its planted cases (run record "Release 2.4").
 What is signed off
 ------------------
 
-* E0 of the partition: E0-FINAL on signoff/mrt_subtree-e0.toml (R56), release check E0-FINAL
-  (R58). Its [frozen] table against C0's partition keeps ports, pins, pin order and outline, and
+* E0 of the partition: SIGNOFF PASS on signoff/mrt_subtree-e0.toml (R56, 29 passed), release
+  check SIGNOFF PASS (R58, 30 passed). Its [frozen] table against C0's partition keeps ports, pins, pin order and outline, and
   its goal on power_mw is 46.2 mW.
-* E0 of the top: E0-FINAL on signoff/mrt-e0.toml (R57, its levels check reading R56), release
-  check E0-FINAL (R59). Its [frozen] table against D0's routed top keeps ports, pins, pin order,
+* E0 of the top: SIGNOFF PASS on signoff/mrt-e0.toml (R57, 30 passed, its levels check reading
+  R56), release check SIGNOFF PASS (R59, 31 passed). Its [frozen] table against D0's routed top keeps ports, pins, pin order,
   outline, M8 and M9, and its goal on power_mw is 207.4 mW.
 * The equivalence of both levels' synthesized and routed netlists with E0's RTL.
 * E0's own checks (``make GRADE=e0 checks-e0``): B0's bars in C0's constraints, the footprint of
@@ -42,12 +43,17 @@ What is signed off
 What is open
 ------------
 
-* The partition's standard cells miss their target of 10% below C0's (at most 6.290 mW). The
-  best trial read 6.856 mW (R51), 1.9% below, and R56 reads E0-FINAL. The clock tree and fork
-  buffer changes that the flow's estimate favoured raised the clock network in sign-off or
-  overflowed at global route, and the remaining ungated registers are in the admission loop. The
-  miss stands in signoff/pending, and the power-share check fails on it.
-* The top's own standard cells against their target of 5.428 mW: E0-FINAL (R57).
+* The partition's standard cells miss their target of 10% below C0's (at most 6.290 mW): R56
+  reads 6.852 mW, 2.0% below. The clock tree and fork buffer changes that the flow's estimate
+  favoured raised the clock network in sign-off or overflowed at global route, and the remaining
+  ungated registers are in the admission loop. The miss stands in signoff/pending, and the
+  power-share check reads it OPEN from there.
+* The top's own standard cells miss theirs (at most 5.428 mW): R57 reads 5.791 mW, 4.0% below
+  D0's. The port buffer columns, the spine's slew repeaters and the entry buses carry valid data
+  only, and BUFx4f in the columns overflowed at global route. It stands in signoff/pending.
+* The partition's spare reach at the north egress valid buffer is 121.9 um against 110 um. The
+  two plans that met it raised the clock network by 0.17 and 0.30 mW, so the partition keeps
+  C0's plan, and the miss stands in signoff/pending; the spare check reads it OPEN.
 * B0 of the top is not signed off by the command, as in release 2.3 (signoff/pending, 'tool:').
 * The SRAM part of every saving is what its Liberty charges, 1.345 pJ on every clock edge with or
   without the chip enable, not a figure of a real memory. Glitch power is left out, and no saving
@@ -70,11 +76,15 @@ What is new
   ``make GRADE=e0 check-power-shares`` runs it on E0's record runs, and ``make GRADE=e0
   check-power-cases`` on six planted reports. ``scripts/flow_power.tcl`` estimates a layout
   stage's power on a sign-off run's activity.
+* E0's top places its spare sites at the mean place of all of a unit's registers
+  (``flow/spares-mrt-e0.tcl``). The spare check and the power-share check read a miss listed in
+  signoff/pending as OPEN, under the row's key, and fail when the row is missing.
+* The simulation's cell models carry ICGx4 and ICGx5, which E0's RAM clock gates use.
 
 Figures
 -------
 
-.. list-table:: Stepping E0 beside D0 (10 ps hold uncertainty, 120 ps data transition); E0 from runs R56 to R59 (commit E0-FINAL), D0 from R46 and R47 (commit 88c741c); D0's partition is C0's
+.. list-table:: Stepping E0 beside D0 (10 ps hold uncertainty, 120 ps data transition); E0 from runs R56 to R59 (commit a3d3667), D0 from R46 and R47 (commit 88c741c); D0's partition is C0's
    :header-rows: 1
 
    * - Figure
@@ -91,65 +101,67 @@ Figures
      - ID 0x4D525404
    * - Power at TT, workload run
      - 46.2 mW, 207.4 mW
-     - E0-FINAL
+     - 41.951 mW
      - 48.994 mW
-     - E0-FINAL
+     - 188.986 mW
      - 220.096 mW
    * - The top's own share
      - 22.6 mW
      -
      -
-     - E0-FINAL
+     - 21.182 mW
      - 24.121 mW
    * - Standard cells
      - 6.290 mW, 5.428 mW (target)
-     - E0-FINAL
+     - 6.852 mW
      - 6.989 mW
-     - E0-FINAL
+     - 5.791 mW
      - 6.031 mW
    * - SRAM Liberty
      -
-     - E0-FINAL
+     - 14.099 mW
      - 21.005 mW
-     - E0-FINAL
+     - 6.390 mW
      - 9.090 mW
    * - Cell area
      -
-     - E0-FINAL
+     - 3,838.6 um2
      - 3,840.6 um2
-     - E0-FINAL
+     - 2,656.8 um2
      - 2,834.7 um2
    * - Setup slack at SS, 5% OCV, 28 ps uncertainty
      - 0 or more
-     - E0-FINAL
+     - +153.0 ps
      - +105.5 ps
-     - E0-FINAL; flat E0-FINAL
+     - +90.8 ps; flat +85.1 ps
      - +81.5 ps; flat +74.9 ps
    * - Hold slack at SS and FF
      - 0 or more
-     - E0-FINAL
+     - +21.4 ps, +4.1 ps
      - +19.5 ps, +3.4 ps
-     - E0-FINAL; flat E0-FINAL
+     - +10.3 ps, +2.4 ps; flat +10.5 ps, +2.4 ps
      - +18.2 ps, +0.7 ps; flat +17.9 ps, +2.1 ps
    * - Data transition (clock 80 ps)
      - 120 ps
-     - E0-FINAL
+     - 110.3 ps
      - 107.6 ps
-     - E0-FINAL
+     - 109.5 ps
      - 81.8 ps
    * - Static IR drop
      - 0.5% partition, 1.5% top
-     - E0-FINAL
+     - 0.19%
      - 0.17%
-     - E0-FINAL
+     - 0.83%
      - 0.78%
 
 Every queue RAM of E0 is clocked on about 65% of the workload run's edges, which took the
-partition's SRAM Liberty power from 21.005 mW to 14.098 mW in the trials (run record "Stepping E0:
-RAM clock gates, layouts and trials"). On the trial layouts every RAM clock landed within 8 ps of
-its goal at both levels, where D0's ingress queue was 20.4 ps late, and the top trial read +4.7 ps of hold at FF
-against D0's +0.7 ps (R53). The SRAM's timing view is still typical only, so figures on SRAM
-paths, power and IR drop remain estimates.
+partition's SRAM Liberty power from 21.005 mW to 14.099 mW and the top's own from 9.090 mW to 6.390
+mW (run record "Stepping E0: RAM clock gates, layouts and trials"). Each gate is ICGx5, which
+drives the RAM's clock pin at 53 to 55 ps. The top's three RAM clocks land within 8 ps of their
+goal, where D0's ingress queue was 20.4 ps late, and its hold at FF is +2.4 ps against D0's
++0.7 ps. The released A0, B0, grade 1250, C0, C1 and D0 DEFs rebuilt in the same checkout equal
+release 2.3's. The SRAM's timing view is still typical only, so figures on SRAM paths, power and
+IR drop remain estimates.
 
 Release 2.3
 ===========

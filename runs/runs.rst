@@ -1070,16 +1070,16 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 22,646
      -
    * - R56 to R59, release 2.4: clean call of make signoff-e0
-     - E0-FINAL
+     - a3d3667
      - mrt_subtree-e0, mrt-e0, then both with ``--release``
-     - E0-FINAL
-     - E0-FINAL
-     - E0-FINAL
-     - E0-FINAL
-     -
-     - E0-FINAL
-     - E0-FINAL
-     - E0-FINAL
+     - PASS (29), PASS (30), PASS (30), R59VERDICTSHORT; power 41.95 and 188.99 mW
+     - +153.0, +90.8
+     - 0
+     - +4.1, +2.4 (10 ps)
+     - 0, 0
+     - 0, 0
+     - 20,797, 18,394
+     - 3,838.6, 2,656.8
 
 Records
 -------

@@ -95,6 +95,22 @@ mrt-d0,setup_slack_ns,0.081456
 mrt-d0,synth_cells,10452
 mrt-d0,timed_endpoints,19391
 mrt-d0,wire_length_um,222719
+mrt-e0,bench_cycles_per_cell,4
+mrt-e0,bench_egress_cycles_per_flit,1
+mrt-e0,bench_latency_cycles,22
+mrt-e0,cell_area_um2,2656.78
+mrt-e0,core_area_um2,93044.4
+mrt-e0,die_area_um2,93133.6
+mrt-e0,excepted_endpoints,348
+mrt-e0,exceptions,10
+mrt-e0,hold_slack_ns,0.002424
+mrt-e0,max_delays_ns,0.943
+mrt-e0,period_ns,0.943
+mrt-e0,power_mw,188.986
+mrt-e0,setup_slack_ns,0.090803
+mrt-e0,synth_cells,10413
+mrt-e0,timed_endpoints,19397
+mrt-e0,wire_length_um,218407
 mrt_subtree,bench_cycles_per_cell,4
 mrt_subtree,bench_egress_cycles_per_flit,1
 mrt_subtree,bench_latency_cycles,22
@@ -159,3 +175,19 @@ mrt_subtree-c0,setup_slack_ns,0.10547
 mrt_subtree-c0,synth_cells,15968
 mrt_subtree-c0,timed_endpoints,29815
 mrt_subtree-c0,wire_length_um,264819
+mrt_subtree-e0,bench_cycles_per_cell,4
+mrt_subtree-e0,bench_egress_cycles_per_flit,1
+mrt_subtree-e0,bench_latency_cycles,22
+mrt_subtree-e0,cell_area_um2,3838.58
+mrt_subtree-e0,core_area_um2,10887.2
+mrt_subtree-e0,die_area_um2,17971.9
+mrt_subtree-e0,excepted_endpoints,248
+mrt_subtree-e0,exceptions,6
+mrt_subtree-e0,hold_slack_ns,0.004121
+mrt_subtree-e0,max_delays_ns,0.943
+mrt_subtree-e0,period_ns,0.943
+mrt_subtree-e0,power_mw,41.9512
+mrt_subtree-e0,setup_slack_ns,0.15297
+mrt_subtree-e0,synth_cells,15948
+mrt_subtree-e0,timed_endpoints,29831
+mrt_subtree-e0,wire_length_um,266960
