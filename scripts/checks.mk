@@ -476,8 +476,8 @@ eq-e0-route-mrt: $(BUILD)/mrt/pnr/8_finish.odb
 # planted copies of E0's two runs must each fail on the words named, and the copy that meets every
 # target must pass.
 POWER_REFERENCE := runs/e0/reference_power.json
-POWER_RUN_mrt_subtree := $(SIGNOFF_OUT)/mrt_subtree-e0
-POWER_RUN_mrt := $(SIGNOFF_OUT)/mrt-e0
+POWER_RUN_mrt_subtree = $(SIGNOFF_OUT)/mrt_subtree-e0
+POWER_RUN_mrt = $(SIGNOFF_OUT)/mrt-e0
 POWER_CASES := own_share:shares:share cell_saving:shares:standard-cell truncated:breakdown:unparsed \
 	group_mismatch:breakdown:clock_power_mw missing_figure:shares:missing
 
