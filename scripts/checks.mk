@@ -484,8 +484,9 @@ POWER_CASES := own_share:shares:share cell_saving:shares:standard-cell truncated
 .PHONY: check-power-shares check-power-cases
 check-power-shares:
 	@mkdir -p $(CHECKS)/power
-	@status=0; for level in mrt_subtree mrt; do \
-	  python3 scripts/power_breakdown.py breakdown $(POWER_RUN_$$level) --netlist $(BUILD)/$$level/pnr/8_finish.v \
+	@status=0; for pair in mrt_subtree:$(POWER_RUN_mrt_subtree) mrt:$(POWER_RUN_mrt); do \
+	  level=$${pair%%:*}; run=$${pair#*:}; \
+	  python3 scripts/power_breakdown.py breakdown $$run --netlist $(BUILD)/$$level/pnr/8_finish.v \
 	    --text $(CHECKS)/power/$$level.txt --csv $(CHECKS)/power/$$level.csv > $(CHECKS)/power/$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/power/$$level.log; \
 	done; \
