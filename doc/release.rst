@@ -6,7 +6,9 @@ Release 2.4
 ===========
 
 Release 2.4 of Pupuke-MRT is the code of commit a3d3667; later commits add records, documents,
-notes, a pending-row note for the B0 frozen retry and an equivalence target's form only. It adds stepping E0, which takes power
+notes, a pending-row note for the B0 frozen retry, an equivalence target's form and two fixes to
+the power checks' recipe (d8a146e, 6b606c0), which failed as the call's last step and passed when
+run again in the same checkout. It adds stepping E0, which takes power
 out of both levels with D0's function, outlines and pins. A clock gate ahead of each queue RAM
 stops its clock in cycles in which it can do nothing, the partition's input flit register loads
 only with a flit, and ID carries the revision code 0x05 (0x4D525405). The partition is a new

@@ -1072,7 +1072,7 @@ touch an SRAM rest on its typical-only model and are estimates.
    * - R56 to R59, release 2.4: clean call of make signoff-e0
      - a3d3667
      - mrt_subtree-e0, mrt-e0, then both with ``--release``
-     - PASS (29), PASS (30), PASS (30), R59VERDICTSHORT; power 41.95 and 188.99 mW
+     - PASS (29), PASS (30), PASS (30), PASS (31); power 41.95 and 188.99 mW
      - +153.0, +90.8
      - 0
      - +4.1, +2.4 (10 ps)
