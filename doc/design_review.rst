@@ -37,9 +37,11 @@ Bench runs are named by their plusargs (``test=NAME``).
        credits and the arbiter with old cell credits plus a new grant of 32, and a cell
        cut mid-way misframes every later cell.
      - serious
-     - rst_n resets both ends of every link. Each side starts its grant 8 cycles after
-       its own reset ends and restarts framing at reset. The integration notes state the
-       rule.
+     - rst_n resets both ends of every link, and framing restarts at reset. The tree
+       ignores eg_credit sampled before edge 19 (edge 0 samples rst_n high) and sends its
+       first in_credit pulse to be sampled at edge 27, so the crossbar's first grant must
+       be sampled at edge 19 or later and the arbiter must be out of reset by edge 27.
+       The interface's Core reset and the integration notes state the rule.
      - Bench ``test=core_reset``: core reset in mid-traffic with the partner models
        reset together, then traffic and an eg_credit pulse in the first cycle after.
    * - 3

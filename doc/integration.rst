@@ -10,9 +10,13 @@ Resets
 rst_n must also reset the multicast arbiter's end of the ingress link and the crossbar's
 ends of the sixteen egress links. A credit link can restart only from both ends at once,
 because each end's credit count is meaningful only against the other's. After its own
-reset each receiver grants its whole capacity, starting 8 cycles after the reset ends,
-and each sender's count starts at zero. Hold rst_n low for at least 16 clk cycles, with
-clk running, so that every end of every link is in reset at the same time.
+reset each receiver grants its whole capacity and each sender's count starts at zero.
+Hold rst_n low for at least 16 clk cycles, with clk running. Counting edges as under Core
+reset in the interface (edge 0 is the first rising edge of clk that samples rst_n high),
+eg_credit pulses sampled before edge 19 are ignored, so the crossbar must send its first
+grant after a core reset to be sampled at edge 19 or later. The arbiter must be out of
+reset to count the first in_credit pulse, sampled at edge 27. A crossbar whose reset is
+stretched as the tree's and which then waits 8 cycles before its first grant meets this.
 
 reg_rst_n may be asserted alone at any time. It returns the register port to idle and
 leaves traffic untouched.

@@ -191,15 +191,19 @@ Egress links
 
 Egress group ``g`` sends a flit in each cycle in which eg_valid[g] is high, with the
 flit on eg_data[128g+127:128g]. The four flits of a cell leave in order, one per cycle
-while the tree holds credits. Cells leave each group in the order in which they arrived
-at the ingress. There is no order between groups.
+while the tree holds credits, except that a copy of a cell whose flits 2 and 3 arrived
+late waits between its flits 1 and 2 until they have arrived. Cells leave each group in
+the order in which they arrived at the ingress. There is no order between groups.
 
 Credits are counted in flits. The tree's credit count for a group is zero when its core
 reset ends, rises by one for each eg_credit pulse and falls by one for each flit sent. A
 flit is sent only while the count is above zero. A pulse and a flit in the same cycle
 both take effect. The count saturates at 32. A pulse that would raise it above 32 is
-lost and sets ERROR.EGRESS_CREDIT_OVERFLOW[g]. The crossbar therefore grants at most 32
-flits per group, and it starts granting 8 cycles after its own reset ends.
+lost and sets ERROR.EGRESS_CREDIT_OVERFLOW[g]. The count is kept one cycle inside each
+port: a pulse counts in the cycle after it is sampled and a flit in the cycle before it is
+presented, and "the same cycle" and the limit of 32 are judged there. The crossbar
+therefore grants at most 32 flits per group, with its first grant after a core reset as
+stated under Core reset.
 
 eg_data is undefined while eg_valid is low.
 
@@ -208,9 +212,10 @@ Throughput and latency
 
 With no backpressure the ingress accepts one cell every 4 cycles at any fan-out, and
 each egress group sends one flit per cycle. The latency from the rising edge that
-samples the first flit of a cell at in_data to the rising edge at which the first flit
-of a copy is first presented on eg_data with eg_valid high is at most 31 cycles when
-no other traffic is present and the group holds credits.
+samples the first flit of a cell at in_data to the rising edge that launches the first
+flit of a copy onto eg_data with eg_valid high (the crossbar samples it one edge later)
+is at most 31 cycles for a cell whose flits arrive in consecutive cycles, when no other
+traffic is present and the group holds credits. The RTL takes 21 or 22 cycles.
 
 Backpressure
 ------------
@@ -245,7 +250,12 @@ and no register access is performed. The register port is not reset.
 The first in_credit pulse after a core reset is sent in the cycle that begins at edge
 26. An in_valid flit sampled at edge 18 or later is received. Since no credit is
 outstanding then, a cell that starts before the first in_credit pulse is dropped as an
-overrun. An eg_credit pulse sampled at edge 19 or later is counted.
+overrun. eg_credit pulses sampled before edge 19 are ignored, so the crossbar must send
+its first grant after a core reset to be sampled at edge 19 or later. The arbiter must be
+out of reset to count the first in_credit pulse, sampled at edge 27.
+
+When a core reset begins, in_credit is sampled low from the fourth edge after the first
+edge that samples rst_n low, and eg_valid from the fifth.
 
 The arbiter's and crossbar's ends of the links must be reset by the same rst_n, since a
 credit link can restart only from both ends at once. The integration notes give this
@@ -268,8 +278,9 @@ An access is made by raising csr_req with csr_write, csr_addr and csr_wdata, and
 all four until csr_ack is sampled high. csr_ack is high for exactly one reg_clk cycle
 per access. In that cycle csr_rdata holds the read data of a read, and it is zero in
 every other cycle. From the cycle after csr_ack the requester may drop csr_req or
-present the next access. An access takes a few cycles of each clock, because it crosses
-into the core domain and back.
+present the next access. Outside a core reset, csr_ack is high within 8 reg_clk cycles of
+the edge that samples csr_req high, since the access crosses into the core domain and
+back.
 
 An access that the register port has taken waits while the core is in reset and is
 performed once the reset ends. An access that the core performed before a core reset
@@ -314,12 +325,15 @@ ignores writes. Writes to read-only registers and bits are ignored.
      - CELLS_ACCEPTED
      - RO
      - 0
-     - Cells received at the ingress with a credit. Wraps at 2^32.
+     - Cells received at the ingress with a credit, counted at the cell's first flit.
+       Wraps at 2^32.
    * - 0x04
      - CELLS_DROPPED
      - RO
      - 0
-     - Cells dropped for an empty bitmap. Wraps at 2^32.
+     - Cells dropped for an empty bitmap, counted when the root reads the cell's first
+       word, which can be before its last flit has arrived; its in_credit returns only
+       after the whole cell. Wraps at 2^32.
    * - 0x10 + g
      - CELLS_SENT[g]
      - RO
@@ -330,10 +344,12 @@ ignores writes. Writes to read-only registers and bits are ignored.
      - RO
      - 0
      - Cells that arrived at egress group ``g`` with a CRC field that does not match
-       bytes 0 to 59. Wraps at 2^32.
+       bytes 0 to 59, counted when the cell's last flit enters the leaf's egress buffer,
+       which can be before any of its flits is sent. Wraps at 2^32.
 
-Counters count events a few cycles after they are seen at the ports, and a read returns
-the value at the cycle in which the core performs it.
+Counters and flags take in a port event within 3 clk cycles of the edge that samples or
+presents it (ERROR.EGRESS_CREDIT_OVERFLOW is the latest, three edges after its pulse), and
+a read returns the value at the cycle in which the core performs it.
 
 ERROR.EMPTY_BITMAP is a sticky flag set by every cell that the tree drops for
 an empty bitmap, the same event that CELLS_DROPPED counts: the flag sets at the edge at
@@ -385,10 +401,10 @@ Test mode
 ---------
 
 When test_mode is high, every SRAM's chip enable is held low and in_credit and eg_valid
-are held low. Credits owed while test_mode is high stay owed, but an in_credit pulse
-already launched in the cycle in which test_mode rises is lost, so the arbiter's count
-is exact again only after a core reset. test_mode is meant to change with the core in
-reset or with no traffic. scan_en selects the scan path of every scan flip-flop and enables every
+are held low; eg_credit pulses are counted while test_mode is high. test_mode may change
+only while the core is in reset, or while no cell is in the tree and the arbiter holds all
+32 ingress credits. A change at any other time can lose cells and credits until the next
+core reset. scan_en selects the scan path of every scan flip-flop and enables every
 clock gate. Both are 0 in functional mode. Scan shift runs both clocks at 100 MHz.
 
 Partition ports

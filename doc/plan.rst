@@ -166,11 +166,10 @@ The root reads one word every two cycles and a cell has two words, so it accepts
 cell every four cycles at any fan-out. Every node below keeps that rate, and each leaf
 queue gives one flit per cycle to its egress while the egress has credits.
 
-The plan's latency budget counts edges from the ingress input register to the egress
-output register. Within one phase alignment the path is 24 edges (ingress queue write
-at 4, root branch write at 7, entry queue write at 14, leaf queue write at 20, output at
-24), which leaves 7 of the 31 allowed cycles for stages added for timing. The measured
-latency is printed by the bench's workload run.
+The latency is bounded at 31 cycles, from the edge that samples a cell's first flit to the
+edge that launches a copy's first flit, for a cell whose flits arrive in consecutive
+cycles. The RTL takes 21 or 22 cycles. The measured latency is printed by the bench's
+workload run.
 
 Model checking
 ~~~~~~~~~~~~~~
