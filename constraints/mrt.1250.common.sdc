@@ -29,13 +29,3 @@ if {![info exists ::timing_view]} {
 # own domain. The wire to the first stage is bounded by one core period, and has no hold check.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# Register port crossing
-# The request and the acknowledge cross through two-stage synchronizers, and the address, write
-# flag, write data and read data are held in their source domain while the handshake is up. Each
-# direction is bounded by one core period, so a held bus settles before the synchronized strobe
-# that qualifies it, and has no hold check between the unrelated clocks.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

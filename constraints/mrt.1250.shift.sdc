@@ -14,12 +14,26 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode selects the scan path of every flip-flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its wires to the scan enable of every flip-flop and the test enable
+# of every clock gate are timed at the shift clocks, setup and hold, from its port budget below
+
 # Shift mode clamps the SRAM chip enables, in_credit and eg_valid low
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] mrt.1250.common.sdc]
+
+# Register port crossing
+# The request and the acknowledge cross through two-stage synchronizers, and the address, write
+# flag, write data and read data are held in their source domain while the handshake is up. Each
+# direction is bounded by one core period, with no hold check between the unrelated clocks, as in
+# the functional mode. Here the bounds start from each side's registers, so that scan_en, timed
+# against the core clock, keeps its budget and hold check into the reg_clk flip-flops of chain 19.
+set register_side [all_registers -clock reg_clk]
+set core_side [all_registers -clock clk]
+set_max_delay 800 -ignore_clock_latency -from $register_side -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from $core_side -to [get_clocks reg_clk]
+set_false_path -hold -from $register_side -to [get_clocks clk]
+set_false_path -hold -from $core_side -to [get_clocks reg_clk]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -21,6 +21,16 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] mrt.common.sdc]
 
+# Register port crossing
+# The request and the acknowledge cross through two-stage synchronizers, and the address, write
+# flag, write data and read data are held in their source domain while the handshake is up. Each
+# direction is bounded by one core period, so a held bus settles before the synchronized strobe
+# that qualifies it, and has no hold check between the unrelated clocks.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode selects the scan path of every flip-flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its wires to the scan enable of every flip-flop and the test enable
+# of every clock gate are timed at the shift clocks, setup and hold, from its port budget below
+
 # Shift mode clamps the SRAM chip enables and eg_valid low
 set_case_analysis 1 [get_ports test_mode]
 
