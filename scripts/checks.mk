@@ -522,3 +522,24 @@ check-power-cases:
 	    echo "FAIL $$name does not fail on '$$words'"; grep '^FAIL' $$log | head -n 3; status=1; \
 	  fi; \
 	done; exit $$status
+
+
+# Clock transition and scan_en timing of every released configuration on its routed databases, each
+# level alone and the top flat over its partitions, with the planted cases first: every clock pin, the
+# queue RAMs' behind their clock gates among them, held to the specification's 80 ps clock transition,
+# and scan_en timed in shift, setup and hold (scripts/shift_clocks.sh). Paths are the build folder's
+# own, so this runs at any GRADE once the configurations are built.
+SHIFT_CONFIGS := a0 b0 1250 c0 c1 d0 e0
+CLOCK_LIMIT_PS := 80
+
+.PHONY: check-shift-clocks check-shift-clocks-cases
+check-shift-clocks: check-shift-clocks-cases
+	@mkdir -p build/checks/shift_clocks
+	ROUTER=$(ROUTER) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  bash scripts/shift_clocks.sh build/checks/shift_clocks $(SHIFT_CONFIGS) | tee build/checks/shift_clocks/all.log; \
+	  test $${PIPESTATUS[0]} = 0
+
+check-shift-clocks-cases:
+	@mkdir -p build/checks/shift_clocks
+	ROUTER=$(ROUTER) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  bash scripts/shift_clocks.sh build/checks/shift_clocks cases
