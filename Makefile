@@ -107,6 +107,7 @@ help:
 	@echo "make GRADE=d0 TARGET  any layout or check target on stepping D0's top"
 	@echo "make signoff-e0  stepping E0 from a clean checkout: both levels, sign-off, checks and views"
 	@echo "make GRADE=e0 TARGET  any layout or check target on stepping E0"
+	@echo "make signoff-all  every released configuration's layouts, then its record and release runs"
 
 synth: synth-mrt_subtree synth-mrt
 
@@ -353,6 +354,49 @@ signoff-record-mrt-e0: signoff-record-mrt_subtree-e0
 
 signoff-release-mrt-e0: signoff-record-mrt-e0
 	$(call signoff_run,mrt-e0,--release,$(SIGNOFF_OUT)/release/mrt-e0)
+endif
+
+# Every released configuration's record and release runs in one call, for a change that reaches all
+# of them, such as the constraints of a mode: newest first, so that make -j starts those first. The
+# layouts, views and parasitics that they read are built beforehand (make signoff-inputs-all).
+ALL_CONFIGS := mrt_subtree-e0 mrt-e0 mrt-d0 mrt-c1 mrt_subtree-c0 mrt-c0 mrt_subtree-1250 mrt-1250 \
+	mrt_subtree mrt mrt_subtree-b0 mrt-b0
+
+ifeq ($(GRADE),)
+.PHONY: signoff-all signoff-inputs-all signoff-release-mrt_subtree-c0 signoff-record-mrt-c0 signoff-release-mrt-c0 \
+	signoff-record-mrt_subtree-1250 signoff-release-mrt_subtree-1250 signoff-record-mrt-1250 signoff-release-mrt-1250
+signoff-all:
+	$(MAKE) signoff-inputs-all
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(ALL_CONFIGS:%=signoff-release-%)
+
+signoff-inputs-all:
+	$(MAKE) signoff-inputs mrt_subtree-spef mrt-spef
+	$(MAKE) GRADE=1250 signoff-inputs-grade mrt_subtree-spef mrt-spef
+	$(MAKE) GRADE=c0 signoff-inputs-grade mrt_subtree-spef mrt-spef
+	$(MAKE) c1
+	$(MAKE) GRADE=d0 mrt-gds mrt-spef
+	$(MAKE) GRADE=e0 mrt_subtree-gds mrt_subtree-views mrt_subtree-spef mrt-gds mrt-spef
+
+signoff-release-mrt_subtree-c0: signoff-record-mrt_subtree-c0
+	$(call signoff_run,mrt_subtree-c0,--release,$(SIGNOFF_OUT)/release/mrt_subtree-c0)
+
+signoff-record-mrt-c0: signoff-record-mrt_subtree-c0
+	$(call signoff_run,mrt-c0,--record,$(SIGNOFF_OUT)/mrt-c0)
+
+signoff-release-mrt-c0: signoff-record-mrt-c0
+	$(call signoff_run,mrt-c0,--release,$(SIGNOFF_OUT)/release/mrt-c0)
+
+signoff-record-mrt_subtree-1250:
+	$(call signoff_run,mrt_subtree-1250,--record,$(SIGNOFF_OUT)/mrt_subtree-1250)
+
+signoff-release-mrt_subtree-1250: signoff-record-mrt_subtree-1250
+	$(call signoff_run,mrt_subtree-1250,--release,$(SIGNOFF_OUT)/release/mrt_subtree-1250)
+
+signoff-record-mrt-1250: signoff-record-mrt_subtree-1250
+	$(call signoff_run,mrt-1250,--record,$(SIGNOFF_OUT)/mrt-1250)
+
+signoff-release-mrt-1250: signoff-record-mrt-1250
+	$(call signoff_run,mrt-1250,--release,$(SIGNOFF_OUT)/release/mrt-1250)
 endif
 
 # Placement picture of C1, with the spares that the change used drawn apart
