@@ -47,8 +47,8 @@ reason = "bits 1 to 15 of every register are read-only or read zero, so writes i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous at the pins, each into a two-stage synchronizer of its own domain"
+modes = ["func", "shift"]
+reason = "asynchronous at the pins, each into a two-stage synchronizer of its own domain; in shift too, where scan_en is free and the first stage's functional input stays live"
 
 # Register port handshake
 [[crossing]]
