@@ -33,7 +33,9 @@ Clocks
 
 clk is 1.06 GHz and reg_clk 100 MHz, with no phase relation between them. Both must run
 during reset, since the design has no asynchronous reset inside. In scan shift both run
-at 100 MHz with scan_en and test_mode high.
+at 100 MHz with test_mode high and scan_en high while the chains shift. The shift
+constraints time scan_en against clk with a 4 ns input budget, setup and hold, into every
+scan flip-flop and clock gate, the reg_clk flip-flops of chain 19 among them.
 
 Pins
 ----

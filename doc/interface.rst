@@ -142,7 +142,8 @@ Top-level ports
      - in
      - 1
      -
-     - Scan shift enable. 0 in functional mode.
+     - Scan shift enable. 0 in functional mode. In shift, timed against clk with a 4 ns
+       input budget.
    * - test_mode
      - in
      - 1

@@ -248,9 +248,11 @@ synchronized acknowledge has been low for two cycles.
 Modes, scan and clock gating
 ----------------------------
 
-The modes are func (scan_en and test_mode at 0) and shift (both at 1, both clocks at
-10 ns). test_mode holds the SRAMs' chip enables low and keeps in_credit and eg_valid
-low. Full scan uses ASAP7's SDFH flip-flops, which have only an inverting output, so
+The modes are func (scan_en and test_mode at 0) and shift (test_mode at 1, both clocks at
+10 ns). In shift, scan_en is left free and timed against clk with its 4 ns budget, setup
+and hold, into every scan enable and clock-gate test enable, chain 19's reg_clk
+flip-flops included. test_mode holds the SRAMs' chip enables low and keeps in_credit and
+eg_valid low. Full scan uses ASAP7's SDFH flip-flops, which have only an inverting output, so
 chains invert. The flip-flops are mapped to DFFHQN cells in synthesis, swapped to their
 SDFH twins after the floorplan and stitched by location after the first global
 placement. Chains stay within one clock domain, the reg_clk flip-flops are on a chain of
@@ -1233,8 +1235,10 @@ Gate timing
     about 90 ps ahead of the registers (50 ps and its own delay, near 40 ps), so the enable, an OR
     of two registered signals, has the period less about 90 ps, far more than it needs. The
     gate is ICGx5: ICGx2 drove the RAM's 25 fF clock pin at 162.6 ps in R49, and ICGx3 at 83 to
-    85 ps in the flow's extraction, over B0's 80 ps clock transition, which sign-off does not apply
-    to a RAM clock pin behind a gate. ICGx5 reads 53 to 55 ps. The advance still eases hold at the RAM's inputs at FF,
+    85 ps in the flow's extraction, over B0's 80 ps clock transition, to which sign-off's
+    electrical check holds no clock pin and the project's clock transition check holds every one.
+    ICGx5 reads 53 to 55 ps in the flow and at most 55.1 ps at SS in that check, whose worst E0
+    pin is a gate's own clock pin at 77.0 ps. The advance still eases hold at the RAM's inputs at FF,
     which are the worst hold paths of both levels, so the RAM clock must land near its goal.
 
 RAM clock taps

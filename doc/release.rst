@@ -2,6 +2,101 @@
 Pupuke-MRT release notes
 ========================
 
+Release 2.5
+===========
+
+Release 2.5 of Pupuke-MRT is the code of commit 8dbfaf8; later commits add records and documents.
+It changes constraints, sign-off configurations and checks, and no layout: every released DEF
+rebuilds equal to release 2.4's by SHA-256.
+
+* The shift constraints of both levels, at every stepping and grade, leave scan_en free
+  (test_mode stays at 1). Its wires to every scan flip-flop's SE pin and every clock gate's test
+  enable are timed at the 10 ns shift clocks from its 4 ns budget, setup and hold at SS and FF.
+  The partition's sign-off now times 36,066 to 36,135 endpoints against 29,785 to 29,831, and the
+  top's 22,482 to 22,549 against 19,351 to 19,397.
+* The top's register port crossing bounds are set in each mode's constraints. Func keeps the
+  clock-to-clock form; shift starts them from each side's registers, so that scan_en, timed
+  against clk, keeps its budget and hold check into chain 19's reg_clk flip-flops. A
+  clock-to-clock bound would hold its 4 ns input delay to 943 ps.
+* The top configurations list the reset crossings for shift too.
+* ``make check-shift-clocks`` holds every clock pin of each level of every configuration to 80 ps
+  at SS and FF in both modes (scripts/clock_transition.tcl), and times scan_en in shift with flat
+  timing, which now fails on clock-path transition misses and where no path from scan_en is
+  timed. Two planted cases fail it as they must. Sign-off's electrical check holds clock pins to
+  the data limit alone, which a 'tool:' row in signoff/pending names; this check stands in.
+* ``make signoff-all`` runs every configuration's record and release runs side by side.
+
+The figures come from ``make signoff-all`` in this checkout, on a build made from an empty build
+folder with the layout inputs of 8dbfaf8, which are aa56201's (the DEFs equal release 2.4's).
+The partition runs started at commit e674f7f and the top runs, after the first two failed on
+the shift crossings, at 8dbfaf8, which changes only the tops' configurations. The pending row
+on the clock transition was added while they ran and names no check of sign-off (run record
+"Shift constraints and clock transition").
+
+What is signed off
+------------------
+
+Each configuration gave SIGNOFF PASS on its record run and on its release run, with the
+constraints and configurations of this release, except B0's top, which stays OPEN on the frozen
+check as in release 2.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Record run
+     - Release run
+   * - mrt_subtree (A0)
+     - R63, PASS (28)
+     - R70, PASS (29)
+   * - mrt (A0)
+     - R77, PASS (29), levels reading R63
+     - R84, PASS (30)
+   * - mrt_subtree-b0
+     - R62, PASS (29)
+     - R68, PASS (30)
+   * - mrt-b0
+     - R78, OPEN (29 passed; frozen, 'tool:')
+     - not run: its record run is OPEN
+   * - mrt_subtree-1250
+     - R64, PASS (28)
+     - R67, PASS (29)
+   * - mrt-1250
+     - R76, PASS (29), levels reading R64
+     - R83, PASS (30)
+   * - mrt_subtree-c0
+     - R61, PASS (29)
+     - R75, PASS (30)
+   * - mrt-c0
+     - R74, PASS (30)
+     - R82, PASS (31)
+   * - mrt-c1
+     - R73, PASS (30), levels reading R61
+     - R81, PASS (31)
+   * - mrt-d0
+     - R72, PASS (29), levels reading R61
+     - R80, PASS (30)
+   * - mrt_subtree-e0
+     - R60, PASS (29)
+     - R69, PASS (30)
+   * - mrt-e0
+     - R71, PASS (30), levels reading R60
+     - R79, PASS (31)
+
+Setup, hold, transition, IR drop and power of every configuration equal release 2.4's: shift
+adds the functional paths at the 10 ns clocks, whose hold equals func's, and scan_en's paths,
+which have ample slack (README, "Targets and results").
+
+What is open
+------------
+
+* B0 of the top, as in release 2.4 (signoff/pending, 'tool:'; R78).
+* Sign-off does not hold clock pins to 80 ps (signoff/pending, 'tool:'); ``make
+  check-shift-clocks`` stands in. E0's RAM clock gates' clock pins read 77.0 ps at SS.
+* The top's sign-off times scan_en only to the partitions' pins, whose views carry no scan_en arc;
+  flat timing times the whole path.
+* E0's listed misses, as in release 2.4.
+
 Release 2.4
 ===========
 

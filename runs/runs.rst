@@ -1080,6 +1080,18 @@ touch an SRAM rest on its typical-only model and are estimates.
      - 0, 0
      - 20,797, 18,394
      - 3,838.6, 2,656.8
+   * - R60 to R84, release 2.5: make signoff-all on the unchanged layouts with scan_en timed in shift
+     - e674f7f (partitions), 8dbfaf8 (tops)
+     - every released configuration, record then ``--release``; R65 and R66, the first A0 and
+       1250 top records, failed on the unlisted reset crossings in shift
+     - all PASS but mrt-b0 (OPEN, frozen); figures as release 2.4
+     - as release 2.4
+     - 0
+     - as release 2.4
+     - as release 2.4
+     - as release 2.4
+     - as release 2.4
+     - as release 2.4
 
 Records
 -------
@@ -1110,3 +1122,4 @@ Records
 * ``e0_power_breakdown.rst``: where the power of C0's partition (R46) and D0's top (R47) goes, by SRAM part, group, kind and unit, against E0's targets.
 * ``e0_layouts.rst``: stepping E0's RAM clock gates and their tap search, the partition layouts P1 to P10 with the flow's power estimate, the standard-cell attempts, the overflow at the west units' mouth, the trials R49 to R55, the spare reach and E0's RTL against D0's.
 * ``release_2_4.rst``: the closing runs of release 2.4, stepping E0.
+* ``shift_clocks.rst``: scan_en timed in shift (trials T1 to T5), sign-off's treatment of clock pins, the clock transition and scan_en checks on every configuration, and the runs R60 to R84 of release 2.5.
