@@ -5,7 +5,8 @@ Pupuke-MRT release notes
 Release 2.5
 ===========
 
-Release 2.5 of Pupuke-MRT is the code of commit 8dbfaf8; later commits add records and documents.
+Release 2.5 of Pupuke-MRT is the code of commit 8dbfaf8; later commits add records, documents and
+pending rows.
 It changes constraints, sign-off configurations and checks, and no layout: every released DEF
 rebuilds equal to release 2.4's by SHA-256.
 
